@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, and later by a second reading. Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A halt that took effect at once let APB loads land in mid-step. A write of ``x[0]`` around E61 was read by row group 3 but not by groups 0 to 2, and an SRAM write met a step's read on the single port.
+     - serious
+     - Halt takes effect after the last beat of the running step. Table, select, state, source and SRAM accesses are served only when halted and idle, else ``pslverr`` and no change.
+     - Bench run ``halt``
+   * - R2
+     - The kit's SRAM model ORs a write into the old word and starts as X, so one coefficient written over another read back as their OR, and a bridge that wrote one half with zeros would pass in simulation.
+     - serious
+     - The project's own model of the macro (plain overwrite, X after a cycle with ``ce_in`` low) is the sign-off model. Each word is written whole through a staging register.
+     - Bench run ``reload``
+   * - R3
+     - A 48-bit carry-propagate add in S4 left S4 about 240 ps slower than S1, against a balance band of 89 ps.
+     - serious
+     - Carry-save accumulator, with the add, shift and saturation in the round stage and 2^14 preloaded. Stage budgets are derived in the specification.
+     - Stage-balance script on every placement
+   * - R4
+     - The region widths added up to 212 um against a 210 um die, and 212 x 200 um gives 45 to 47% utilization instead of 53%.
+     - moderate
+     - Outline of about 190 x 200 um, sized from the first placed area at 53%.
+     - Floorplan check in CI on the placed design
+   * - R5
+     - One coefficient register per lane drove 24 loads per bit plus the scan path, and 37 on the sign bit.
+     - moderate
+     - Two copies of each lane's coefficient register, each feeding half of the partial-product rows.
+     - Register fanout script on the final netlist; equivalence of the clones
+   * - R6
+     - A swap that exchanged shadow and active buffers brought stale sources back after a partial update, and a last beat accepted on the strobe's edge could be lost.
+     - moderate
+     - The step copies the whole shadow buffer, using the committed flag as it was before E0.
+     - Bench run ``stream``
+   * - R7
+     - While halted, a committed update held ``src_ready`` low for the whole halt, for example 0.8 ms during a full SRAM load.
+     - minor
+     - While halted and idle, a committed update is copied into the active buffer at once.
+     - Bench run ``stream``
+   * - R8
+     - The limit of 98,000 cells would let synthesis hold 147,000 cells, and the scripted targets (utilization, SLVT share, stage balance, fanout) are not bound by the limits.
+     - moderate
+     - None. The limit is a ceiling and the planned size stays 49,000, checked at the first synthesis. The scripted targets are measured by the project's own scripts, and their misses are listed as pending.
+     - Cell count by unit in the specification; own scripts in ``make signoff``
+   * - S1
+     - The step outputs have 578 ps outside the block. If that were counted from the ``clk`` pin, a clock tree of 200 ps or more at SS would leave too little for clock to output and the output buffer, and all 98 step outputs would fail after the tree was built.
+     - serious
+     - Port budgets count from the mean clock arrival at the block's registers (the constraints use ``at_mean_arrival``), and sign-off holds the port registers within 5% of the period or 30 ps of that mean. The clock tree's insertion delay is then not charged to the ports. A short separate branch for the step registers, as suggested, would move them away from the mean. The chip's clock tree must deliver the block's mean arrival in step with the timing unit, as the integration notes say.
+     - Sign-off timing (slack, clocks) on the routed design
+   * - S2
+     - The lookup had no stated result for a key that matches no entry or several. Tests with complete, disjoint tables pass with any choice.
+     - moderate
+     - The lowest-numbered enabled matching entry wins. A miss uses topology 0 and sets the sticky ``STATUS.miss`` bit and ``TOPOLOGY[8]``. Each entry has an enable bit, clear after reset.
+     - Bench run ``lookup``
+   * - S3
+     - The two halves of an SRAM write were not tied together. A lone low-half write to word 5 followed by a lone high-half write to word 9 wrote word 5's low half into word 9.
+     - moderate
+     - Low half first, staged with its SRAM and word address and a valid bit. A high half commits only on a match, else ``pslverr``. The valid bit clears on reset, on any refused SRAM access and on commit.
+     - Bench run ``staging``

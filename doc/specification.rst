@@ -1,0 +1,169 @@
+Kamnik-SSE solver core specification
+====================================
+
+The solver core ``sse_core`` advances a switched linear network of up to 16 states and 8 sources by one TR-BDF2 step each time the chip's timing unit strobes it. The simulator chip carries four such cores, one for each simulated converter. This block is one of them, built as a flat ASAP7 macro that runs at 1.125 GHz (889 ps) and holds four ``fakeram7_2048x39`` SRAMs for the coefficients. What the block shows at its ports and registers is given in the interface document (Interface of sse_core), which is the reference for verification.
+
+Function
+--------
+
+The host precomputes, for each of 16 topologies, the discretized stage matrices of TR-BDF2 with gamma = 2 - sqrt 2. For a network dx/dt = A x + B u and a step h, the first stage is a trapezoidal step to t + gamma h and the second a BDF2 step to t + h. With the sources held over the step, both stages are linear in the present state and sources, so the core only needs three matrix products:
+
+.. code-block:: text
+
+   xg = M1 [x; u]                 intermediate state, stage 1, array A
+   hh = M3 [x; u]                 history term, stage 1, array B
+   x' = M2 xg + hh                stage 2, rows 0..7 in array A, rows 8..15 in array B
+
+The second stage is L-stable, so it damps the ringing that a plain trapezoidal step leaves after a switching event. Which topology applies is found at the start of each step from the 16 gate bits and the signs of eight chosen states (the currents whose sign decides whether a diode conducts), through a table of 16 patterns and masks. The lowest matching entry wins, and a miss falls back to topology 0 and is flagged to the host.
+
+Formats and arithmetic
+~~~~~~~~~~~~~~~~~~~~~~
+
+States and sources are signed 24-bit integers, and coefficients signed 18-bit with 15 fraction bits, so a coefficient spans [-4, 4). Each row is summed exactly in a 48-bit accumulator. A product is at most 2^23 x 2^17 = 2^40 in magnitude, so 24 products and a preload of 2^38 fit with room to spare. The result is rounded half up and saturated to 24 bits, as the interface document gives, and the reference model does the same steps, so results are bit-exact.
+
+We add the rounding constant 2^14 as a preload of the accumulator rather than in the round stage. In stage 2 the preload also carries the history term, ``hh[i] << 15``, and because the low 15 bits of that term are 0 the two preloads combine without an adder into ``{hh[i], 1'b1, 14'b0}`` (sign-extended).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``sse_core``
+     - Top, wiring only
+   * - ``sse_step_if``
+     - Step input registers at the west pins, beat output registers and beat order
+   * - ``sse_topo_lookup``
+     - Table of 16 patterns, masks and topologies, the select register, key and priority match
+   * - ``sse_sequencer``
+     - Step control, halt, SRAM word counter, column select, lane control, store writes
+   * - ``sse_state_store``
+     - ``x``, ``xg`` and ``hh`` (3 x 16 x 24 bits), column broadcast, preload select, beat staging
+   * - ``sse_source_buffer``
+     - Stream sink, shadow and active source buffers, the copy at step start
+   * - ``sse_mac_lane`` (x 8)
+     - Four-stage 24 x 18 multiply-accumulate with a carry-save accumulator
+   * - ``sse_round_sat`` (x 8)
+     - 48-bit carry-propagate add, shift and saturation, one for each lane
+   * - ``sse_apb_bridge``
+     - APB3 slave in ``pclk`` and the request and acknowledge handshake
+   * - ``sse_regs``
+     - Registers, access decode, SRAM staging, in ``clk``
+   * - ``sse_coef_ram`` (x 4)
+     - Wrapper of ``fakeram7_2048x39``
+   * - ``sse_clock_gate``, ``sse_sync``
+     - Wrappers of ``ICGx1_ASAP7_75t_L`` and of a two-flop synchronizer
+
+Lanes
+~~~~~
+
+Each array has ``LANES`` = 4 lanes, one matrix row per lane, and the column operand is broadcast to all eight lanes in every cycle. The parameter is accepted from 3 to 6, but 4 is the only value in that range that the four 2048 x 39 macros can feed. With 4 lanes a read of the two macros of an array gives exactly one coefficient for each lane, an array needs 512 coefficients (128 words) for each topology, and 16 topologies fill the 2048 words. Three lanes would need 192 words for each topology, which leaves room for only 10 topologies, and five or six lanes need more than the four coefficients that two 39-bit words carry. The RTL keeps the parameter and refuses any other value at elaboration, for that reason.
+
+Memories
+--------
+
+The coefficient SRAMs are ``u_coef_a0`` and ``u_coef_a1`` for array A and ``u_coef_b0`` and ``u_coef_b1`` for array B. The packing of coefficients into words and the APB window are given in the interface document. The macro has one write enable and no bit mask, so a word is written whole. The APB side writes it in two halves, and the first half waits in a staging register in ``clk`` logic, tagged with its SRAM and word, until the matching second half arrives.
+
+The macro's Liberty view is typical-only (218 ps from clock to output, 50 ps setup and hold). Sign-off derates it by 10%, and every timing figure that rests on it is an estimate. The kit's behavioural model ORs each write into the old word and reads never-written words as X, which would hide a bridge that writes one half with zeros in the other. The project therefore uses its own model of the macro (plain overwrite, X on the output after a cycle with ``ce_in`` low), and the sign-off configuration names it as the macro's model. Because the output is X whenever ``ce_in`` was low, read data is used only in the cycle after a read.
+
+Step schedule
+-------------
+
+Edge E0 is the ``clk`` edge that samples ``step_strobe`` high. Word w of both arrays goes through the pipeline as below, and words follow each other in every cycle from word 0 to word 127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E0
+     - Strobe and gate word captured in the input registers at the west pins
+   * - E1
+     - Step starts, topology index registered, committed sources copied to the active buffer
+   * - E(w+1)
+     - Word counter and column select for word w registered, SRAM address {topology, w} presented
+   * - E(w+2)
+     - SRAM samples the address; broadcast registers capture the column operand
+   * - E(w+3)
+     - S1, operand registers: coefficient copies from the SRAM, Booth digits from the broadcast
+   * - E(w+4), E(w+5)
+     - S2 and S3, partial products and the compressor tree
+   * - E(w+6)
+     - S4, accumulate into the carry-save accumulator
+   * - E(w+7)
+     - Round register, after the last word of a row group
+   * - E(w+8)
+     - Result written into the state store
+   * - E2 to E97
+     - Stage 1, words 0 to 95, row group g = w / 24, column c = w mod 24
+   * - E98 to E129
+     - Stage 2, words 96 to 127, row group g = (w - 96) / 16, column c = (w - 96) mod 16
+   * - E103
+     - ``xg[12..15]`` written, first read as a column for word 108 at E110
+   * - E119, E135
+     - ``x'`` row groups written (rows 0..3 and 8..11, then 4..7 and 12..15)
+   * - E136 to E139
+     - Beat staging register in the centre loads ``x'[4b..4b+3]``
+   * - E137 to E140
+     - Beats 0 to 3 driven from the output registers at the west pins
+   * - E141
+     - Last beat sampled by the receiver, step ends
+
+A step therefore takes 141 cycles (125 ns) against the bound of 151. Stage 2 may start before the last row group of ``xg`` has been written because its columns are taken in order: column 12 is first needed 7 cycles after it is written. The same order keeps ``x`` readable until stage 1 has broadcast its last column at E97, long before the first ``x'`` row group is written at E119. The margin of 10 cycles to the bound leaves room for a pipeline stage that layout may need, for example a second register on the beat path.
+
+Pipeline and stage budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC is fixed at four stages, from the operand registers (S1) to the accumulator (S4). At SS, 0.63 V and 100 C, with the 5% OCV derate and 27 ps of setup uncertainty, a register-to-register path keeps about 720 ps for logic once the clock-to-output time and the setup of a scan flip-flop are paid. The worst slacks of the four stages must lie within 10% of the period (89 ps) of one another. S1 is fixed by the SRAM read, about 240 ps with the derate and some 300 ps with the wire to the lane and the setup, so each of S2 to S4 should carry about 300 to 380 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Logic
+   * - S1
+     - Two copies of the coefficient, the Booth digits
+     - SRAM read, or broadcast and radix-4 Booth encoding
+   * - S2
+     - Partial-product rows after the first compressor levels
+     - Partial-product selection and 3:2 compressors
+   * - S3
+     - Product in carry-save form
+     - The rest of the tree down to two rows
+   * - S4
+     - Carry-save accumulator
+     - 4:2 compressor of product and accumulator, preload on a row's first word
+
+Keeping the accumulator in carry-save form takes the 48-bit carry-propagate add out of S4. With that adder in S4 the stage would be about 240 ps slower than S1, far outside the balance target. The add, the shift and the saturation happen in the round stage, which is not a MAC stage and has the whole period.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 0.889 ns
+     - 10 ns
+     - Everything but the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave and its half of the handshake
+
+The two clocks are asynchronous. The only crossings are the handshake (request, acknowledge and a flag that tells the APB slave whether ``clk`` logic is out of reset), each through a two-flop synchronizer, and the transfer's address, data and result, which are held stable while the request or acknowledge that qualifies them is up. The resets are synchronized in their own domains and act synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Their behaviour and minimum lengths are in the interface document. The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at 100 MHz). Clock gates (``ICGx1_ASAP7_75t_L`` with the test enable on ``scan_en``) cover each lane, each state vector, the table and the beat registers.
+
+Port budgets
+~~~~~~~~~~~~
+
+The step interface comes from the chip's timing unit on the far side of the die, which takes 578 ps of the 889 ps period in each direction. The port budgets count from the mean clock arrival at the block's registers, so the clock tree's insertion delay is not charged to the ports as long as the port registers sit near the mean arrival. That leaves 889 - 578 - 27 = 284 ps for the pin-to-register path at the inputs, and for clock to output and the output buffer at the outputs. The step inputs are therefore registered next to their pins with nothing but a buffer between, the lookup starts from those registers, and the outputs come straight from registers next to their pins. The source stream has 400 ps outside the block and APB 4.0 ns.
