@@ -231,7 +231,7 @@ Beat 0 is driven from edge E137 and beat 3 from edge E140, so a receiver samples
    * - E141
      - ``STATUS.busy`` falls, and the last beat is sampled by the receiver
 
-A strobe sampled while the core is busy, that is on E1 to E140 of a running step, is ignored and counted in ``OVERRUN``. A strobe sampled while the core is halted, or while ``clk`` logic is in reset, is ignored and not counted. Every cycle in which ``step_strobe`` is sampled high counts as one strobe.
+A strobe sampled while the core is busy, that is on E1 to E140 of a running step, is ignored and counted in ``OVERRUN``. A strobe sampled while ``CTRL.halt`` is 1, or while ``clk`` logic is in reset, is ignored and not counted. This includes a strobe during a step that is finishing after a halt was written. Every cycle in which ``step_strobe`` is sampled high counts as one strobe.
 
 Source stream
 -------------
@@ -254,7 +254,7 @@ The slower models of the chip update the sources through a valid/ready stream. A
    * - ``src_data[63]``
      - last beat of an update
 
-An accepted beat writes its pair into the shadow buffer at once. An accepted last beat commits the update, and ``src_ready`` is low from the next cycle while a committed update waits. A step applies a committed update by copying the whole shadow buffer into the active buffer on its E1 edge, and the step then reads the active buffer as ``u``. The decision uses the committed flag as it was before E0, so a last beat accepted on E0 itself waits for the next step. Because ``src_ready`` is low while an update waits, no beat can be accepted between E0 and the copy. An update of fewer than four pairs leaves the other sources at the values of earlier updates. While the core is halted and idle, a committed update is copied into the active buffer on the next edge, and ``src_ready`` rises again. ``src_ready`` is low while ``clk`` logic is in reset.
+An accepted beat writes its pair into the shadow buffer at once. An accepted last beat commits the update, and ``src_ready`` is low from the next cycle while a committed update waits. A step applies a committed update by copying the whole shadow buffer into the active buffer on its E1 edge, and the step then reads the active buffer as ``u``. The decision uses the committed flag as it was before E0, so a last beat accepted on E0 itself waits for the next step. Because ``src_ready`` is low while an update waits, no beat can be accepted between E0 and the copy. An update of fewer than four pairs leaves the other sources at the values of earlier updates. While the core is halted and idle, a committed update is copied into the active buffer on the next edge, and ``src_ready`` rises again. A ``SOURCE_i`` read that meets this copy returns the old or the new value, and the order is free. ``src_ready`` is low while ``clk`` logic is in reset.
 
 APB register map
 ----------------
@@ -335,7 +335,7 @@ The APB3 port has 32-bit data and byte addresses. Every transfer is passed to ``
      - undefined
      - Coefficient words, see below
 
-``STATUS.idle`` is ``CTRL.halt`` and not busy. ``STATUS.busy`` is high from E1 up to E141 of a step, that is while the step runs. ``STEPS`` counts accepted strobes. Unused bits read 0 and are ignored on write. Unmapped addresses, including the unused word at 0x0010C + 16e, end with ``pslverr``. Writes to a read-only register (``ID``, ``STEPS``, ``OVERRUN``, ``TOPOLOGY``, ``SOURCE_i``) end with ``pslverr`` and change nothing. A write to ``STATUS`` clears ``miss`` where bit 2 is 1 and changes nothing else.
+``STATUS.idle`` is ``CTRL.halt`` and not busy. ``STATUS.busy`` is high from E1 up to E141 of a step, that is while the step runs. ``STEPS`` counts accepted strobes. Unused bits read 0 and are ignored on write. Unmapped addresses, including the unused word at 0x0010C + 16e, end with ``pslverr``. Writes to a read-only register (``ID``, ``STEPS``, ``OVERRUN``, ``TOPOLOGY``, ``SOURCE_i``) end with ``pslverr`` and change nothing. A write to ``STATUS`` clears ``miss`` where bit 2 is 1 and changes nothing else. When that write meets a step that misses the table on the same edge, ``miss`` stays set.
 
 Accesses marked "halted" reach the table, the select register, the state, the active sources and the SRAMs, which a step reads. They are served only while ``STATUS.idle`` is 1. Any such access, read or write, while the core is running or still finishing a step ends with ``pslverr`` and changes nothing.
 
@@ -391,16 +391,16 @@ Clocks and resets
      - Clears
    * - ``rst_n``
      - 8 ``pclk`` cycles (80 ns) and 64 ``clk`` cycles
-     - Every ``clk`` register: a running step, the beats, the state x, the table, ``SELECT``, the sources and the committed update, the SRAM staging register, the counters and status, and ``CTRL.halt`` to 1. Not the SRAM contents.
+     - A running step and the beats, the state x, the table, ``SELECT``, the shadow and active sources and the committed flag, the SRAM staging flag, the counters and status, and ``CTRL.halt`` to 1. The SRAM contents, ``xg``, ``hh`` and the pipeline registers are left as they are, and none of them is seen at the ports before a step writes it.
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
      - The APB slave's ``pclk`` registers. Nothing in ``clk`` logic.
 
 The minimum length of ``rst_n`` lets the ``pclk`` side see the reset and withdraw its request before ``clk`` logic leaves reset. The minimum length of ``presetn`` lets the withdrawn request reach ``clk`` logic.
 
-While ``clk`` logic is in reset, strobes are ignored, ``step_state_valid`` and ``src_ready`` are low, and every APB transfer ends with ``pslverr`` once the APB slave has seen the reset (within 3 ``pclk`` cycles of ``rst_n`` falling). A transfer in flight when ``rst_n`` falls ends either normally, if ``clk`` logic had served it, or with ``pslverr``. Which one is free, and an SRAM write refused in this way may have been written. A transfer that starts in the first ``pclk`` cycle after ``rst_n`` rises ends with ``pslverr``, because the APB slave learns through its synchronizer that ``clk`` logic has left reset. Transfers that start 4 ``pclk`` cycles or more after ``rst_n`` rises are served.
+While ``clk`` logic is in reset, strobes are ignored, ``step_state_valid`` and ``src_ready`` are low, and every APB transfer ends with ``pslverr`` once the APB slave has seen the reset (within 3 ``pclk`` cycles of ``rst_n`` falling). A transfer in flight when ``rst_n`` falls ends either normally, if ``clk`` logic had served it, or with ``pslverr``. Which one is free, and an SRAM write refused in this way may have been written. A transfer starts with its setup phase, the ``pclk`` edge that samples ``psel`` high and ``penable`` low. A transfer that starts on the first ``pclk`` edge after ``rst_n`` rises ends with ``pslverr``, because the APB slave learns only through its synchronizer that ``clk`` logic has left reset. Transfers that start 4 ``pclk`` cycles or more after ``rst_n`` rises are served.
 
-While ``presetn`` is low, ``pready`` is low, so no transfer completes. A transfer in flight when ``presetn`` falls is abandoned, and ``clk`` logic may still serve it. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``pready`` low until the APB slave is out of reset and the previous handshake has ended, and is then served. ``presetn`` has no effect on steps, beats or the stream.
+``presetn`` is synchronized by two flip-flops, so the APB slave is in reset from the second ``pclk`` edge after ``presetn`` falls until the second edge after it rises. During that time ``pready`` is low, so no transfer completes. A transfer in flight when ``presetn`` falls is abandoned, and ``clk`` logic may still serve it. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``pready`` low until the APB slave is out of reset and the previous handshake has ended, and is then served. ``presetn`` has no effect on steps, beats or the stream.
 
 Both resets together clear both sides. After both end, the first transfer waits as after ``presetn`` and then ends with ``pslverr`` if ``clk`` logic has not been seen out of reset.
 
