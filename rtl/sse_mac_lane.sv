@@ -77,12 +77,17 @@ module sse_mac_lane (
   // them and not after a wire that they feed unchanged. The coefficient is
   // held twice, one copy for rows 0 to 5 and one for rows 6 to 11, to keep
   // every bit within 24 loads, and keep on those processes stops synthesis
-  // from merging the copies.
+  // from merging the copies. The digit selects are held twice as well, one
+  // copy for the low ten bits of each row and one for the high nine, which
+  // takes the fanout of 19 off the S2 paths.
   (* keep *) logic [17:0] s1_coef_lo_q;
   (* keep *) logic [17:0] s1_coef_hi_q;
   (* keep *) logic [11:0] s1_neg_q;
   (* keep *) logic [11:0] s1_one_q;
   (* keep *) logic [11:0] s1_two_q;
+  (* keep *) logic [11:0] s1_neg_hi_q;
+  (* keep *) logic [11:0] s1_one_hi_q;
+  (* keep *) logic [11:0] s1_two_hi_q;
   (* keep *) logic        s1_first_q;
   (* keep *) logic        s1_last_q;
   (* keep *) logic        s1_use_h_q;
@@ -97,10 +102,18 @@ module sse_mac_lane (
     s1_coef_hi_q <= coef;
   end
 
+  (* keep *)
   always_ff @(posedge lane_clk) begin
     s1_neg_q     <= booth_neg;
     s1_one_q     <= booth_one;
     s1_two_q     <= booth_two;
+  end
+
+  (* keep *)
+  always_ff @(posedge lane_clk) begin
+    s1_neg_hi_q  <= booth_neg;
+    s1_one_hi_q  <= booth_one;
+    s1_two_hi_q  <= booth_two;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -125,10 +138,16 @@ module sse_mac_lane (
     for (int i = 0; i < 12; i++) begin
       logic [17:0] multiplicand;
       logic [18:0] selected;
+      logic [18:0] select_one;
+      logic [18:0] select_two;
+      logic [18:0] select_neg;
       multiplicand = (i < 6) ? s1_coef_lo_q : s1_coef_hi_q;
-      selected = ({19{s1_one_q[i]}} & {multiplicand[17], multiplicand})
-               | ({19{s1_two_q[i]}} & {multiplicand, 1'b0});
-      selected = selected ^ {19{s1_neg_q[i]}};
+      select_one = {{9{s1_one_hi_q[i]}}, {10{s1_one_q[i]}}};
+      select_two = {{9{s1_two_hi_q[i]}}, {10{s1_two_q[i]}}};
+      select_neg = {{9{s1_neg_hi_q[i]}}, {10{s1_neg_q[i]}}};
+      selected = (select_one & {multiplicand[17], multiplicand})
+               | (select_two & {multiplicand, 1'b0});
+      selected = selected ^ select_neg;
       product_row[i] = '0;
       product_row[i][2*i +: 19] = {~selected[18], selected[17:0]};
       if (i > 0) begin

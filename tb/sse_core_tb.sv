@@ -1402,6 +1402,15 @@ module sse_core_tb;
     run_records(1, 1, BACK_TO_BACK | NO_FINAL_WAIT);
     e0 = expected_e0[0];
     apb_write(CTRL_ADDRESS, 32'h1, 1'b0);
+
+    // strobes after the halt write, while the step finishes and on E138 to E142, start nothing and are not overruns
+    ignored_strobe(2);
+    fork
+      begin
+        wait_until_cycle(e0 + 137);
+        ignored_strobe(5);
+      end
+    join_none
     refused_accesses(word, 1, 3, e0 + 80);
     apb_read(STATUS_ADDRESS, status);
     if (status[1:0] !== 2'b10) begin
@@ -1417,6 +1426,8 @@ module sse_core_tb;
     if (status[1:0] !== 2'b01) begin
       fail($sformatf("STATUS %08h after the last beat of a halted step", status));
     end
+    wait_until_cycle(e0 + 143);
+    check_counters();
 
     // nothing changed, and the step wrote x'
     check_states();
@@ -1525,6 +1536,69 @@ module sse_core_tb;
 
   // Run: staging
 
+  // Value that a read of a register, table field, state, source or SRAM half should return
+  function automatic logic [31:0] current_value(input logic [16:0] address);
+    if (address == ID_ADDRESS) begin
+      return ID_VALUE;
+    end
+    if (address == STEPS_ADDRESS) begin
+      return expected_steps;
+    end
+    if (address >= STATE_BASE && address < SOURCE_BASE) begin
+      return sign_extend(current_x[address[5:2]]);
+    end
+    if (address >= SOURCE_BASE && address < SOURCE_BASE + 32) begin
+      return sign_extend(active_u[address[4:2]]);
+    end
+    return known.exists(int'(address)) ? known[int'(address)] : 32'd0;
+  endfunction
+
+  // Register, table, state, source and SRAM accesses, served and refused, with the core halted and
+  // for a while running. Writes put back the value that is already there, so nothing changes.
+  task automatic accesses_between_halves(input int word, input int other_word);
+    logic write;
+    logic [16:0] address;
+    logic [31:0] data;
+    logic refuse;
+    for (int k = 0; k < 3 * eight; k++) begin
+      write = 1'b0;
+      refuse = 1'b0;
+      case (k)
+        0: address = ID_ADDRESS;
+        1: {write, address} = {1'b1, CTRL_ADDRESS};
+        2: {write, address} = {1'b1, STATUS_ADDRESS};
+        3: address = STEPS_ADDRESS;
+        4: {write, address, refuse} = {1'b1, STEPS_ADDRESS, 1'b1};
+        5: {address, refuse} = {17'h0001C, 1'b1};
+        6: {write, address, refuse} = {1'b1, 17'h0010C, 1'b1};
+        7: {write, address} = {1'b1, pattern_address(1)};
+        8: {write, address} = {1'b1, mask_address(1)};
+        9: address = entry_address(1);
+        10: {write, address} = {1'b1, SELECT_ADDRESS};
+        11: {write, address} = {1'b1, state_address(1)};
+        12: address = state_address(2);
+        13: address = source_address(3);
+        14: {write, address, refuse} = {1'b1, source_address(0), 1'b1};
+        15: address = other_word[16:0];
+        16: address = 17'(other_word | 4);
+        17: address = word[16:0];
+        18: address = 17'(word | 4);
+        19: {write, address} = {1'b1, CTRL_ADDRESS};
+        20: {write, address, refuse} = {1'b1, state_address(0), 1'b1};
+        21: {address, refuse} = {mask_address(2), 1'b1};
+        22: {write, address} = {1'b1, CTRL_ADDRESS};
+        default: address = CTRL_ADDRESS;
+      endcase
+      data = refuse ? $urandom : current_value(address);
+      if (address == CTRL_ADDRESS) begin
+        data = (k == 19) ? 32'h0 : 32'h1;
+      end else if (address == STATUS_ADDRESS) begin
+        data = 32'h0;
+      end
+      apb_send(write, address, data, write ? CHECK_ERROR : CHECK_DATA, refuse, data, 32'hFFFFFFFF);
+    end
+  endtask
+
   task automatic run_staging();
     int word;
     int other_word;
@@ -1567,10 +1641,9 @@ module sse_core_tb;
     check_known_word(word);
     check_known_word(other_ram);
 
-    // a pair completes once, and register accesses between the halves leave the staged half
+    // a pair completes once, whatever other accesses come between the halves
     apb_write(word[16:0], junk[4], 1'b0);
-    apb_check(ID_ADDRESS, ID_VALUE, 1'b0);
-    write_tracked(state_address(0), sign_extend(current_x[0]));
+    accesses_between_halves(word, other_word);
     apb_write(17'(word | 4), junk[5], 1'b0);
     apb_write(17'(word | 4), junk[6], 1'b1);
     check_word(word, junk[4], junk[5]);
@@ -1627,6 +1700,45 @@ module sse_core_tb;
     while ($realtime < fell + length_ns) @(negedge pclk);
     rst_n = 1'b1;
     apb_free_time = $realtime;
+  endtask
+
+  // rst_n is released a lead time before the pclk edge that samples the setup phase of a read,
+  // from 1 ps to most of a cycle. That read must be refused, and one set up four cycles after the
+  // release must be served.
+  task automatic release_sweep();
+    realtime fell;
+    real lead;
+    real delay;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    for (int k = 0; k < eight + 2; k++) begin
+      @(negedge pclk);
+      rst_n = 1'b0;
+      fell = $realtime;
+      while ($realtime < fell + rst_min_ns) @(negedge pclk);
+
+      // release, with the setup phase driven at the falling edge before the next rising edge
+      lead = k * pclk_period_ns / (eight + 2) + 0.001;
+      delay = (lead <= pclk_low_ns) ? pclk_low_ns - lead : pclk_period_ns + pclk_low_ns - lead;
+      fork
+        #(delay) rst_n = 1'b1;
+      join_none
+      if (lead > pclk_low_ns) begin
+        @(negedge pclk);
+      end
+      apb_free_time = $realtime;
+      apb_access(1'b0, ID_ADDRESS, 32'd0, data, error, aborted);
+      if (aborted || error !== 1'b1) begin
+        fail($sformatf("read of ID set up %0.3f ns after rst_n rises: pslverr %b, data %08h", lead, error, data));
+      end
+
+      // setup phase on the fifth rising edge after the release
+      @(negedge pclk);
+      apb_free_time = $realtime;
+      apb_check(ID_ADDRESS, ID_VALUE, 1'b0);
+    end
+    after_clk_reset();
   endtask
 
   task automatic run_reset_clk();
@@ -1690,9 +1802,12 @@ module sse_core_tb;
       fail("read of ID in the first pclk cycle after rst_n rises is not refused");
     end
     after_clk_reset();
+    @(negedge pclk);
+    apb_free_time = $realtime;
     apb_check(ID_ADDRESS, ID_VALUE, 1'b0);
     check_reset_values();
     check_sram_sample(32);
+    release_sweep();
 
     // second reset: miss, overrun, a staged half and a committed update cleared
     miss_step();

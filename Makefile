@@ -1,0 +1,152 @@
+DESIGN      ?= sse_core
+DESIGN_JSON ?= design.json
+BUILD       ?= build/$(DESIGN)
+SETUP       := flow/$(DESIGN)/setup.tcl
+FLOW        := flow/lib
+OPENROAD    := openroad -no_init -no_splash -exit
+export SETUP DESIGN_JSON BUILD
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC := $(wildcard constraints/$(DESIGN)_*.sdc)
+COMMON := $(SETUP) $(FLOW)/common.tcl $(SDC)
+
+.PHONY: synth floorplan place cts route final eco image flow-ci check-floorplan signoff-early clean FORCE
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place:     $(BUILD)/6_dplace.odb
+cts:       $(BUILD)/7_cts.odb
+route:     $(BUILD)/8_route.odb
+eco:       $(BUILD)/9_eco.odb
+final:     $(BUILD)/10_final.gds
+
+# Each stage depends on a hash of its inputs' content. The hash file is rewritten only when the
+# hash changes, so a touched but unchanged input redoes nothing.
+define content_hash
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define stage
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
+endef
+
+$(BUILD)/hash/synth: $(RTL) $(DESIGN_JSON) $(SETUP) $(FLOW)/synth.tcl FORCE
+	$(content_hash)
+$(BUILD)/1_synth.v: $(BUILD)/hash/synth
+	@mkdir -p $(BUILD)/logs
+	YOSYS_MAX_THREADS=1 yosys -c $(FLOW)/synth.tcl 2>&1 | tee $(BUILD)/logs/1_synth.log
+
+$(BUILD)/hash/floorplan: $(BUILD)/1_synth.v $(COMMON) $(FLOW)/floorplan.tcl flow/$(DESIGN)/floorplan.tcl FORCE
+	$(content_hash)
+$(BUILD)/2_floorplan.odb: $(BUILD)/hash/floorplan
+	$(call stage,$(FLOW)/floorplan.tcl,2_floorplan)
+
+$(BUILD)/hash/scan: $(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/scan_replace.tcl FORCE
+	$(content_hash)
+$(BUILD)/3_scan.odb: $(BUILD)/hash/scan
+	$(call stage,$(FLOW)/scan_replace.tcl,3_scan)
+
+$(BUILD)/hash/gplace: $(BUILD)/3_scan.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl FORCE
+	$(content_hash)
+$(BUILD)/4_gplace.odb: $(BUILD)/hash/gplace
+	$(call stage,$(FLOW)/global_place.tcl,4_gplace)
+
+$(BUILD)/hash/resize: $(BUILD)/4_gplace.odb $(COMMON) $(FLOW)/resize.tcl FORCE
+	$(content_hash)
+$(BUILD)/5_resize.odb: $(BUILD)/hash/resize
+	$(call stage,$(FLOW)/resize.tcl,5_resize)
+
+$(BUILD)/hash/dplace: $(BUILD)/5_resize.odb $(COMMON) $(FLOW)/detail_place.tcl FORCE
+	$(content_hash)
+$(BUILD)/6_dplace.odb: $(BUILD)/hash/dplace
+	$(call stage,$(FLOW)/detail_place.tcl,6_dplace)
+
+$(BUILD)/hash/cts: $(BUILD)/6_dplace.odb $(COMMON) $(FLOW)/cts.tcl flow/$(DESIGN)/clock.tcl FORCE
+	$(content_hash)
+$(BUILD)/7_cts.odb: $(BUILD)/hash/cts
+	$(call stage,$(FLOW)/cts.tcl,7_cts)
+
+$(BUILD)/hash/route: $(BUILD)/7_cts.odb $(COMMON) $(FLOW)/route.tcl FORCE
+	$(content_hash)
+$(BUILD)/8_route.odb: $(BUILD)/hash/route
+	$(call stage,$(FLOW)/route.tcl,8_route)
+
+$(BUILD)/hash/eco: $(BUILD)/8_route.odb $(COMMON) $(FLOW)/eco.tcl flow/$(DESIGN)/eco.tcl FORCE
+	$(content_hash)
+$(BUILD)/9_eco.odb: $(BUILD)/hash/eco
+	$(call stage,$(FLOW)/eco.tcl,9_eco)
+
+$(BUILD)/hash/final: $(BUILD)/9_eco.odb $(COMMON) $(FLOW)/final.tcl $(FLOW)/stream_gds.py FORCE
+	$(content_hash)
+$(BUILD)/10_final.odb: $(BUILD)/hash/final
+	$(call stage,$(FLOW)/final.tcl,10_final)
+$(BUILD)/10_final.gds: $(BUILD)/10_final.odb
+	$(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/10_final.def $@ 2>&1 | tee $(BUILD)/logs/10_gds.log
+
+image: $(BUILD)/reports/6_dplace.png
+$(BUILD)/reports/6_dplace.png: $(BUILD)/6_dplace.odb $(FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW)/image.tcl
+
+# CI: the flow through global placement, the floorplan check and the early sign-off run
+flow-ci: check-floorplan signoff-early
+
+check-floorplan: $(BUILD)/4_gplace.odb
+	CHECK_DB=$(BUILD)/4_gplace.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+signoff-early: $(BUILD)/4_gplace.odb
+	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(BUILD)/4_gplace.odb --out build/signoff-early
+
+clean:
+	rm -rf $(BUILD)
+
+# Tests: the model, the lane, the bench through signoff, the flow through placement and the
+# project's own checks. This is the README's test command and what CI runs.
+.PHONY: test model-check unit-check bench-check four-state placed-checks signoff own-checks views
+
+test: model-check unit-check four-state bench-check flow-ci placed-checks
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+unit-check:
+	bash tests/unit/run_mac_lane.sh
+
+four-state:
+	scripts/own_check.sh four_state bash scripts/four_state.sh
+
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-bench
+
+placed-checks: $(BUILD)/6_dplace.odb
+	scripts/own_check.sh stage_balance env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/stage_balance.tcl
+	scripts/own_check.sh vt_share env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/vt_share.tcl
+	scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(BUILD)/6_dplace.odb
+
+# Sign-off: every stage to GDS, the whole signoff run and the project's own checks on the final database
+signoff: $(BUILD)/10_final.gds
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(DESIGN)
+	$(MAKE) own-checks
+
+own-checks: $(BUILD)/10_final.odb
+	-scripts/own_check.sh four_state bash scripts/four_state.sh
+	-scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(BUILD)/10_final.odb
+	-scripts/own_check.sh stage_balance env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/stage_balance.tcl
+	-scripts/own_check.sh register_fanout env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/register_fanout.tcl
+	-scripts/own_check.sh vt_share env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/vt_share.tcl
+	-scripts/own_check.sh clock_report env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/clock_report.tcl
+
+# Hand-off views: GDS, LEF, Liberty and SPEF by corner, netlist and SDC
+views: $(BUILD)/10_final.gds
+	VIEW_CORNER=slow $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(BUILD)/logs/11_views_slow.log
+	VIEW_CORNER=fast $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(BUILD)/logs/11_views_fast.log
+	cp $(BUILD)/10_final.gds $(BUILD)/views/$(DESIGN).gds

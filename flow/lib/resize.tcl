@@ -1,0 +1,13 @@
+# Stage 5: electrical repair and setup repair on the global placement
+source [file dirname [info script]]/common.tcl
+
+read_stage $stage_dir/4_gplace.odb slow
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+global_connect
+
+check_constraints 5_resize
+report_stage 5_resize
+write_stage 5_resize

@@ -1,0 +1,25 @@
+# Stage 8: global and detailed routing
+source [file dirname [info script]]/common.tcl
+
+read_stage $stage_dir/7_cts.odb
+set_layers
+# Every routing layer keeps a quarter of its tracks free for detailed routing, as the platform does.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+global_route -congestion_report_file $stage_dir/reports/8_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+write_stage 8_groute
+report_stage 8_groute
+detailed_route -output_drc $stage_dir/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations} { utl::warn FLW 60 "$violations routing violations left" }
+
+write_stage 8_route
+estimate_parasitics -global_routing
+report_stage 8_route

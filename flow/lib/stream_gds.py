@@ -1,0 +1,33 @@
+"""Stream the final DEF to GDS with klayout, merging the kit's cell layouts."""
+import os
+import sys
+
+import klayout.db as db
+
+def_file, gds_file = sys.argv[1:3]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL", "R")
+] + [os.path.join(platform, "lef", "fakeram7_2048x39.lef")]
+# Cells are read as empty placeholders and filled from the kit's GDS below.
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = db.Layout()
+layout.read(def_file, options)
+for vt in ("L", "SL", "R"):
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+# The SRAM has no layout in the kit; every other cell must have one.
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
+if empty:
+    sys.exit(f"cells without layout: {' '.join(sorted(empty)[:10])}")
+
+top = [cell for cell in layout.top_cells() if cell.name == os.environ.get("DESIGN", "sse_core")]
+if len(top) != 1:
+    sys.exit("no single top cell")
+layout.write(gds_file)
+print(f"wrote {gds_file}: {layout.cells()} cells")

@@ -1,0 +1,87 @@
+# sse_core block settings, read by yosys and openroad
+
+set design sse_core
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set threads 8
+
+# design sources
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
+
+# libraries
+# LVT comes first, so synthesis maps to LVT and the clock tree uses LVT buffers. SLVT and
+# RVT are there for repair.
+set vt_list {L SL R}
+set corners {slow SS fast FF}
+set macro_masters {fakeram7_2048x39}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]
+set site asap7sc7p5t
+
+proc corner_libs {corner {vts {}}} {
+  if {$vts eq {}} { set vts $::vt_list }
+  set libs {}
+  foreach vt $vts {
+    foreach group {AO_ INVBUF_ OA_ SIMPLE_} stamp {211120 220122 211120 211120} {
+      lappend libs $::lib_dir/asap7sc7p5t_${group}${vt}VT_${corner}_nldm_${stamp}.lib.gz
+    }
+    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# The SRAM has a typical view only, used at every corner with a 10% derate in the SDC.
+set macro_libs [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
+
+# DFFHQx4 has no scan twin, and SDF and ICG cells enter only by scan insertion or the RTL.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# synthesis
+set clock_period_ps 889
+set abc_driver BUFx4_ASAP7_75t_L
+set abc_load_ff 3.9
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+
+# constraints by mode, the first one used by the flow
+set sdc_modes {func constraints/sse_core_func.sdc shift constraints/sse_core_shift.sdc}
+
+# scan
+set scan_enable_port scan_en
+set shift_period_ps 10000
+set scan_in_ports scan_in
+set scan_out_ports scan_out
+# Chain 4, whose ports sit beside the APB pins, carries the pclk flops. The constraints time
+# its ports on pclk.
+set scan_chain_clocks {clk {0 1 2 3 5 6 7} pclk {4}}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set sync_first_stage *sync*stage1*
+
+# floorplan
+# The outline follows the placed cell area. The first global placement of the RTL held
+# 6,450 um2 of cells and taps with scan. Macros are 4 x 20.33 x 166.6 = 13,548 um2, so 53%
+# needs a core of (6,450 + 13,548) / 0.53 = 37,730 um2. The height is the macro plus the north
+# channel (166.6 + 30 um, rounded up to rows), and the width is what the area leaves, 191.7 um.
+set cell_area_um2 6450
+set target_utilization 0.53
+set north_channel_um 30
+set core_margin_um 1.35
+set macro_halo_um 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance_um 25
+
+# routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set power_layers {M8 M9}
+set supply_pin_layer M9
+
+# placement
+set place_density 0.62
+set setup_margin_ps 0
+set hold_margin_ps 10
