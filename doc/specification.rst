@@ -167,3 +167,87 @@ Port budgets
 ~~~~~~~~~~~~
 
 The step interface comes from the chip's timing unit on the far side of the die, which takes 578 ps of the 889 ps period in each direction. The port budgets count from the mean clock arrival at the block's registers, so the clock tree's insertion delay is not charged to the ports as long as the port registers sit near the mean arrival. That leaves 889 - 578 - 27 = 284 ps for the pin-to-register path at the inputs, and for clock to output and the output buffer at the outputs. The step inputs are therefore registered next to their pins with nothing but a buffer between, the lookup starts from those registers, and the outputs come straight from registers next to their pins. The source stream has 400 ps outside the block and APB 4.0 ns.
+
+Size
+----
+
+The first synthesis of the full RTL (``make synth``, mapped for delay at SS with LVT cells) gave 47,608 cells and 6,531 flip-flops, close to the planned 49,000 cells, so the planned size stands. The lanes and their round stages are two thirds of the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - MAC lanes (8)
+     - 24,008
+   * - State store
+     - 7,244
+   * - Topology lookup
+     - 6,676
+   * - Round and saturate (8)
+     - 5,112
+   * - Source buffer
+     - 1,988
+   * - Registers
+     - 1,404
+   * - APB bridge
+     - 380
+   * - Step interface
+     - 352
+   * - Sequencer
+     - 296
+
+Holding each lane's Booth digit selects twice, which balanced the MAC stages, added 288 flip-flops. Placement, scan and repair bring the block to about 54,000 cells.
+
+Floorplan
+---------
+
+The four macros stand upright along the south edge of the core, each 20.33 x 166.6 um, with their pins on M4 along one long edge. Each array's two macros face each other across the channel that holds its four lanes, so the read data runs straight into the lanes' operand registers. The state store sits in the centre channel between the arrays, and the broadcast and the results cross one macro (about 30 um) each way. The channel of 30 um above the macros carries the APB slave, the scan ports and the east-west wiring below M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Width (um)
+     - Contents
+   * - West
+     - 18.4
+     - Step input and beat output registers, sequencer
+   * - ``u_coef_a0`` (MY, pins east)
+     - 20.3
+     - Array A, lanes 0 and 1
+   * - Lanes A
+     - 20.1
+     - Lanes A0 to A3 and their round stages
+   * - ``u_coef_a1`` (R0, pins west)
+     - 20.3
+     - Array A, lanes 2 and 3
+   * - Centre
+     - 20.1
+     - State store, broadcast, preload select, active sources
+   * - ``u_coef_b0`` (MY)
+     - 20.3
+     - Array B, lanes 0 and 1
+   * - Lanes B
+     - 20.1
+     - Lanes B0 to B3 and their round stages
+   * - ``u_coef_b1`` (R0)
+     - 20.3
+     - Array B, lanes 2 and 3
+   * - East
+     - 11.7
+     - Stream sink and shadow buffer
+
+The outline is sized from the placed area. The first placement of the full RTL held 6,450 um2 of cells and taps, with scan flip-flops, and the macros take 13,548 um2. At 53% utilization the core needs (6,450 + 13,548) / 0.53 = 37,730 um2. Its height is the macro height plus the north channel, 166.6 + 30 um, rounded up to whole rows (196.8 um), which leaves a width of 191.7 um. With a margin of 1.35 um the die is 194.4 x 199.5 um. The channel widths are the plan's proportions scaled to that width. Every macro has a keep-out of 2 um. The topology lookup was planned for the west region, but placement puts it in the north channel, next to the state whose signs it reads.
+
+Pins of the step interface are on the west edge and those of the source stream on the east edge, on M4 and M6. APB and scan pins are on the north edge, on M5 and M7. Signals use M2 to M7. The power grid has M1 follow-pins under the rows, straps on M5 and M6 that also reach the macros' M4 supply stripes, and straps on M8 and M9 for power only, with the block's supply pins on M9. The static IR drop is held to 2% on each rail, with 3 mW counted for each macro.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` has about 6,800 sinks, the four macro clock pins and 14 clock gates. The tree is built with LVT buffers on M5 and above, whose wire resistance (19 ohm/um) is used for the tree's estimate in place of the platform's default of 51 ohm/um. The port registers of the step interface are timed against the mean clock arrival, so they must sit near that mean and need no separate branch.
+
+Scan
+~~~~
+
+Every flip-flop is replaced by its scan twin after synthesis and stitched into eight chains by location after global placement. Seven chains of about 960 flip-flops each shift on ``clk``, and chain 4, whose ports lie beside the APB pins, holds the 90 flip-flops of ``pclk``, so no chain crosses clocks. No chain ends on the first stage of a synchronizer.

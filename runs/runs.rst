@@ -1,0 +1,58 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Slacks are at SS (setup) and FF (hold, SS before the clock tree), in ps. Overflow is the global router's, DRC the detailed router's violations left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First placement of the full RTL
+     - before 5c87c0b
+     - detailed placement
+     - -45.5 (global), +0.5 (detailed)
+     - 0
+     - -3.8
+     - 
+     - 
+     - 6,441
+     - ``first_placement.rst``
+   * - Stage balance at placement
+     - 0e02417
+     - detailed placement
+     - +7.4
+     - 0
+     - +2.0
+     - 
+     - 
+     - 6,438
+     - ``stage_balance.rst``
+   * - Digit selects held twice
+     - 5c87c0b
+     - detailed placement
+     - +1.8
+     - 0
+     - -6.5
+     - 
+     - 
+     - 6,553
+     - ``stage_balance.rst``
+   * - First full pass
+     - 0e02417
+     - detailed routing
+     - +6.0 (global route)
+     - 0
+     - +12.9
+     - see record
+     - see record
+     - 6,659
+     - ``first_full_pass.rst``
