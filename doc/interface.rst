@@ -398,7 +398,7 @@ Clocks and resets
 
 The minimum length of ``rst_n`` lets the ``pclk`` side see the reset and withdraw its request before ``clk`` logic leaves reset. The minimum length of ``presetn`` lets the withdrawn request reach ``clk`` logic.
 
-While ``clk`` logic is in reset, strobes are ignored, ``step_state_valid`` and ``src_ready`` are low, and every APB transfer ends with ``pslverr`` once the APB slave has seen the reset (within 3 ``pclk`` cycles of ``rst_n`` falling). A transfer in flight when ``rst_n`` falls ends either normally, if ``clk`` logic had served it, or with ``pslverr``. Which one is free, and an SRAM write refused in this way may have been written. A transfer starts with its setup phase, the ``pclk`` edge that samples ``psel`` high and ``penable`` low. A transfer that starts on the first ``pclk`` edge after ``rst_n`` rises ends with ``pslverr``, because the APB slave learns only through its synchronizer that ``clk`` logic has left reset. Transfers that start 4 ``pclk`` cycles or more after ``rst_n`` rises are served.
+While ``clk`` logic is in reset, strobes are ignored, ``step_state_valid`` and ``src_ready`` are low, and every APB transfer ends with ``pslverr`` once the APB slave has seen the reset (within 3 ``pclk`` cycles of ``rst_n`` falling). A transfer in flight when ``rst_n`` falls ends either normally, if ``clk`` logic had served it, or with ``pslverr``. Which one is free, and an SRAM write refused in this way may have been written. A transfer starts with its setup phase, the ``pclk`` edge that samples ``psel`` high and ``penable`` low. A transfer that starts on the first or second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr``, because the APB slave learns only through its synchronizer that ``clk`` logic has left reset. Transfers that start 4 ``pclk`` cycles or more after ``rst_n`` rises are served.
 
 ``presetn`` is synchronized by two flip-flops, so the APB slave is in reset from the second ``pclk`` edge after ``presetn`` falls until the second edge after it rises. During that time ``pready`` is low, so no transfer completes. A transfer in flight when ``presetn`` falls is abandoned, and ``clk`` logic may still serve it. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``pready`` low until the APB slave is out of reset and the previous handshake has ended, and is then served. ``presetn`` has no effect on steps, beats or the stream.
 

@@ -1702,9 +1702,9 @@ module sse_core_tb;
     apb_free_time = $realtime;
   endtask
 
-  // rst_n is released a lead time before the pclk edge that samples the setup phase of a read,
-  // from 1 ps to most of a cycle. That read must be refused, and one set up four cycles after the
-  // release must be served.
+  // rst_n is released a lead time before a pclk edge, from 1 ps to most of a cycle, and a read is
+  // set up on the first or the second edge after the release. That read must be refused, and one
+  // set up four cycles after the release must be served.
   task automatic release_sweep();
     realtime fell;
     real lead;
@@ -1712,14 +1712,16 @@ module sse_core_tb;
     logic [31:0] data;
     logic error;
     bit aborted;
-    for (int k = 0; k < eight + 2; k++) begin
+    int edge_number;
+    for (int k = 0; k < 2 * (eight + 2); k++) begin
+      edge_number = 1 + k % 2;
       @(negedge pclk);
       rst_n = 1'b0;
       fell = $realtime;
       while ($realtime < fell + rst_min_ns) @(negedge pclk);
 
       // release, with the setup phase driven at the falling edge before the next rising edge
-      lead = k * pclk_period_ns / (eight + 2) + 0.001;
+      lead = (k / 2) * pclk_period_ns / (eight + 2) + 0.001;
       delay = (lead <= pclk_low_ns) ? pclk_low_ns - lead : pclk_period_ns + pclk_low_ns - lead;
       fork
         #(delay) rst_n = 1'b1;
@@ -1727,13 +1729,17 @@ module sse_core_tb;
       if (lead > pclk_low_ns) begin
         @(negedge pclk);
       end
+      if (edge_number == 2) begin
+        @(negedge pclk);
+      end
       apb_free_time = $realtime;
       apb_access(1'b0, ID_ADDRESS, 32'd0, data, error, aborted);
       if (aborted || error !== 1'b1) begin
-        fail($sformatf("read of ID set up %0.3f ns after rst_n rises: pslverr %b, data %08h", lead, error, data));
+        fail($sformatf("read of ID set up on edge %0d, %0.3f ns after rst_n rises: pslverr %b, data %08h",
+                       edge_number, lead, error, data));
       end
 
-      // setup phase on the fifth rising edge after the release
+      // setup phase on a later edge, the fifth after the release or beyond
       @(negedge pclk);
       apb_free_time = $realtime;
       apb_check(ID_ADDRESS, ID_VALUE, 1'b0);
