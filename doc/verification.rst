@@ -3,6 +3,84 @@ Verification
 
 The core is checked against a bit-exact reference model written in Python from the specification. The model's generator writes test cases into ``tests/cases/``, and the self-checking top-level testbench loads each case into the core through its ports, runs the steps and compares every beat with the model's result.
 
+Testbench runs
+--------------
+
+The testbench ``tb/sse_core_tb.sv`` was written from the interface document, apart from the RTL. It drives the ports only, reads a case, loads it over APB, releases the halt and checks every beat against the model. The runs are chosen by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+   * - ``workload``
+     - workload
+     - 64 steps back to back with topology changes, two table misses and source updates in flight, every step bit-exact and within 151 cycles. It prints ``FIGURE step_cycles`` and gives the activity for power. ``pclk`` runs at 10 ns.
+   * - ``apb``
+     - short
+     - Every register's reset value and readback, both SRAM halves, unmapped addresses and read-only registers, ``prdata`` and ``pslverr`` outside ``pready``
+   * - ``extremes``
+     - extremes
+     - Saturation both ways in ``xg``, ``hh`` and ``x'``, rounding ties at -0.5, -1.5 and +0.5 LSB, the largest coefficients and states
+   * - ``lookup``
+     - lookup
+     - Priority of overlapping entries, disabled entries, a catch-all entry, misses and the sticky miss bit
+   * - ``reload``
+     - reload
+     - A topology loaded twice with different values, read back and stepped
+   * - ``halt``
+     - stream
+     - Halt in mid-step, protected accesses refused while running and served when idle, strobes while halted neither starting a step nor counted
+   * - ``stream``
+     - stream
+     - Partial updates, a last beat on the strobe's own edge, ``src_ready`` low while an update waits, the update applied at once while halted
+   * - ``staging``
+     - short
+     - SRAM word halves: a lone high half, a high half for another word, a refused low half, a replaced low half, and 24 other accesses between two halves
+   * - ``reset_clk``
+     - short
+     - ``rst_n`` alone in mid-traffic at its minimum length, the state it clears, and a sweep of its release over a ``pclk`` cycle with a transfer set up on the first or second edge after it
+   * - ``reset_apb``
+     - short
+     - ``presetn`` alone in mid-traffic, steps and stream unaffected, the first transfer after it served
+   * - ``reset_both``
+     - short
+     - Both resets from a random start state, and ``rst_n`` asserted in each ``clk`` cycle of an SRAM write's handshake
+
+All eleven runs take about 3 s of simulation together in Verilator. Coverage is 100% of lines and branches. Of the mutants that ``signoff`` draws, 30 of 30 over all modules and 19 of 20 in control logic are caught.
+
+Known gaps
+----------
+
+The survivor is a lane's clock gate with its test enable stuck at 1, so the gate is always open. The lane then loads its registers while idle, but its stage flags load 0 and its accumulator is reloaded at the start of every row, so no port shows a difference. Only power does, and no test of the ports can catch it.
+
+The case format carries no reads or expected errors, so the testbench checks the refusals, the staging rule and the reset outcomes itself, from the interface document. Verilator runs in two states, so the bench's checks for X are not seen to fail there. The four-state reset check (``scripts/four_state.sh``, Icarus) covers the outputs after reset instead. With ``+verilator+rand+reset+2`` an assertion of the sequencer fires at time 0, before reset has acted. ``signoff`` does not use that option.
+
+The project's own checks, each run by ``make test`` or ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Target
+   * - ``scripts/four_state.sh``
+     - No control output unknown after reset, in Icarus with four states
+   * - ``scripts/scan_shift.sh``
+     - A pattern shifted through every chain of the netlist arrives after exactly the chain's length
+   * - ``scripts/stage_balance.tcl``
+     - Worst slacks of the four MAC stages within 88.9 ps of one another
+   * - ``scripts/register_fanout.tcl``
+     - No datapath register drives more than 24 loads, clones named
+   * - ``scripts/vt_share.tcl``
+     - SLVT at most 32% of the standard cells
+   * - ``scripts/clock_report.tcl``
+     - Utilization, clock skew and insertion delay at SS and FF
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization, keep-outs, pin edges and layers, macro orientation, routing layers and chains of the placed design
+
+The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``.
+
 Case files
 ----------
 
