@@ -43,3 +43,31 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# The interface ignores the byte offset of paddr and bits 62 to 50 of a source beat.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "src_data[50]", "src_data[51]", "src_data[52]", "src_data[53]", "src_data[54]", "src_data[55]", "src_data[56]", "src_data[57]", "src_data[58]", "src_data[59]", "src_data[60]", "src_data[61]", "src_data[62]"]
+reason = "the interface leaves these bits unused: APB addresses are word-aligned, and a source beat carries data only in bits 49 to 0 and 63"
+
+# clock-domain crossings of the APB handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_regs.acknowledge", "u_regs.core_up"]
+reason = "four-phase request and acknowledge, and the flag that tells the APB slave that clk logic is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_data", "u_apb_bridge.request_address"]
+reason = "held stable by the APB slave while its request is up; clk logic takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_error", "u_regs.response_data"]
+reason = "held stable by clk logic while its acknowledge is up; the APB slave takes them only after the synchronized acknowledge"
