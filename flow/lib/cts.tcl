@@ -8,7 +8,7 @@ estimate_parasitics -placement
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

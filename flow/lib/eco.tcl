@@ -4,3 +4,5 @@ source [file dirname [info script]]/common.tcl
 read_stage $stage_dir/8_route.odb
 source [file dirname $::env(SETUP)]/eco.tcl
 write_stage 9_eco
+estimate_parasitics -global_routing
+report_stage 9_eco

@@ -4,6 +4,8 @@ source [file dirname [info script]]/common.tcl
 read_stage $stage_dir/4_gplace.odb slow
 estimate_parasitics -placement
 
+# Every port meets a buffer of its own before any logic.
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_connect

@@ -5,4 +5,4 @@ set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 24
-set cts_cluster_diameter 40
+set cts_cluster_diameter 30

@@ -83,5 +83,7 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.62
-set setup_margin_ps 0
-set hold_margin_ps 10
+# Repair margins cover the gap between the flow's parasitics and the extracted ones of sign-off,
+# which left hold misses of up to 10 ps at FF on the stream inputs in the first routed run.
+set setup_margin_ps 10
+set hold_margin_ps 20
