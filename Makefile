@@ -14,7 +14,7 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 SDC := $(wildcard constraints/$(DESIGN)_*.sdc)
 COMMON := $(SETUP) $(FLOW)/common.tcl $(SDC)
 
-.PHONY: synth floorplan place cts route final eco image flow-ci check-floorplan signoff-early clean FORCE
+.PHONY: synth floorplan place cts route final eco image image-final flow-ci check-floorplan signoff-early clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -93,6 +93,8 @@ $(BUILD)/10_final.gds: $(BUILD)/10_final.odb
 image: $(BUILD)/reports/6_dplace.png
 $(BUILD)/reports/6_dplace.png: $(BUILD)/6_dplace.odb $(FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW)/image.tcl
+image-final: $(BUILD)/10_final.odb $(FLOW)/image.tcl
+	IMAGE_STAGE=10_final QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW)/image.tcl
 
 # CI: the flow through global placement, the floorplan check and the early sign-off run
 flow-ci: check-floorplan signoff-early
@@ -128,9 +130,9 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-bench
 
 placed-checks: $(BUILD)/6_dplace.odb
-	scripts/own_check.sh stage_balance env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/stage_balance.tcl
-	scripts/own_check.sh vt_share env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/vt_share.tcl
-	scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(BUILD)/6_dplace.odb
+	scripts/own_check.sh stage_balance_placed env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/stage_balance.tcl
+	scripts/own_check.sh vt_share_placed env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/vt_share.tcl
+	scripts/own_check.sh scan_shift_placed bash scripts/scan_shift.sh $(BUILD)/6_dplace.odb
 
 # Sign-off: every stage to GDS, the whole signoff run and the project's own checks on the final database
 signoff: $(BUILD)/10_final.gds

@@ -48,11 +48,21 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - ``stage_balance.rst``
    * - First full pass
      - 0e02417
-     - detailed routing
-     - +6.0 (global route)
+     - sign-off
+     - -4.2
+     - -0.004 ns
+     - -10.1 (FF)
      - 0
-     - +12.9
-     - see record
-     - see record
-     - 6,659
+     - 0 router, 249 deck
+     - 6,459
      - ``first_full_pass.rst``
+   * - Second full pass
+     - 5c87c0b
+     - sign-off
+     - -12.1
+     - -0.150 ns
+     - -0.2 (FF)
+     - 0
+     - 0 router, 4 deck
+     - 7,027
+     - ``second_full_pass.rst``
