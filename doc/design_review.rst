@@ -26,17 +26,17 @@ The plan was reviewed before design work by reading it against the requirements,
      - A 48-bit carry-propagate add in S4 left S4 about 240 ps slower than S1, against a balance band of 89 ps.
      - serious
      - Carry-save accumulator, with the add, shift and saturation in the round stage and 2^14 preloaded. Stage budgets are derived in the specification.
-     - Stage-balance script on every placement
+     - Stage-balance script on every placement (67.8 ps placed) and on the final database (90.0 ps, listed as a miss)
    * - R4
      - The region widths added up to 212 um against a 210 um die, and 212 x 200 um gives 45 to 47% utilization instead of 53%.
      - moderate
      - Outline of about 190 x 200 um, sized from the first placed area at 53%.
-     - Floorplan check in CI on the placed design
+     - Floorplan check in CI on the placed design (53.3%)
    * - R5
      - One coefficient register per lane drove 24 loads per bit plus the scan path, and 37 on the sign bit.
      - moderate
      - Two copies of each lane's coefficient register, each feeding half of the partial-product rows.
-     - Register fanout script on the final netlist; equivalence of the clones
+     - Register fanout script on the final netlist (coefficient copies at most 15 loads; other flags still over, listed as a miss); equivalence passes
    * - R6
      - A swap that exchanged shadow and active buffers brought stale sources back after a partial update, and a last beat accepted on the strobe's edge could be lost.
      - moderate
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - The step outputs have 578 ps outside the block. If that were counted from the ``clk`` pin, a clock tree of 200 ps or more at SS would leave too little for clock to output and the output buffer, and all 98 step outputs would fail after the tree was built.
      - serious
      - Port budgets count from the mean clock arrival at the block's registers (the constraints use ``at_mean_arrival``), and sign-off holds the port registers within 5% of the period or 30 ps of that mean. The clock tree's insertion delay is then not charged to the ports. A short separate branch for the step registers, as suggested, would move them away from the mean. The chip's clock tree must deliver the block's mean arrival in step with the timing unit, as the integration notes say.
-     - Sign-off timing (slack, clocks) on the routed design
+     - Sign-off clocks and slack on the routed design: port registers within 37.7 ps of the mean arrival, and no port path among the misses
    * - S2
      - The lookup had no stated result for a key that matches no entry or several. Tests with complete, disjoint tables pass with any choice.
      - moderate
