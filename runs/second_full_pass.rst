@@ -56,3 +56,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5c87c0b. It passes its testbench, coverage (100% of lines and branches) and mutants, and the routed design has passed equivalence, the RTL comparison, gate-level simulation, crossings, LVS and the IR drop. The outline is fixed at a die of 194.4 x 199.5 um and a core of 191.7 x 196.83 um, which gives 53.3% utilization after placement, as the specification derives. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. The fanout of ``preload_upper_q`` and of the first-flag copies is such a reason, from the register fanout report of this run.
+
+Hand-off views
+--------------
+
+``make views`` on this database wrote the GDS, the abstract LEF (47 kB), the netlist, both SDC files, and Liberty models and SPEF for the slow and fast corners into ``build/sse_core/views/``, each corner in its own session. The Liberty models were not read back or compared in this pass.
