@@ -25,7 +25,7 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 
      - 
      - 6,441
-     - ``first_placement.rst``
+     - First placement of the full RTL
    * - Stage balance at placement
      - 0e02417
      - detailed placement
@@ -35,7 +35,7 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 
      - 
      - 6,438
-     - ``stage_balance.rst``
+     - MAC stage balance at placement
    * - Digit selects held twice
      - 5c87c0b
      - detailed placement
@@ -45,7 +45,7 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 
      - 
      - 6,553
-     - ``stage_balance.rst``
+     - MAC stage balance at placement
    * - First full pass
      - 0e02417
      - sign-off
@@ -55,7 +55,7 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0
      - 0 router, 249 deck
      - 6,459
-     - ``first_full_pass.rst``
+     - First full pass
    * - Second full pass
      - 5c87c0b
      - sign-off
@@ -65,4 +65,4 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0
      - 0 router, 4 deck
      - 7,027
-     - ``second_full_pass.rst``
+     - Second full pass and RTL freeze

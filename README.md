@@ -8,7 +8,7 @@ The picture shows the routed block (die 194.4 x 199.5 um): the four SRAMs stand 
 
 ## Targets and results
 
-Figures come from the whole `signoff run` on the routed block of commit 5c87c0b's RTL with the flow of the second full pass (see `runs/second_full_pass.rst`), unless the last column names a project script. Timing figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
+Figures come from the whole `signoff run` on the routed block of commit 5c87c0b's RTL with the flow of the second full pass (the runs record "Second full pass and RTL freeze"), unless the last column names a project script. Timing figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
