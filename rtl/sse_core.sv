@@ -175,8 +175,8 @@ module sse_core #(
   );
 
   // state store
-  logic [23:0]             broadcast_a;
-  logic [23:0]             broadcast_b;
+  logic [47:0]             broadcast_a;
+  logic [47:0]             broadcast_b;
   logic [LANES-1:0][23:0]  preload_a;
   logic [LANES-1:0][23:0]  preload_b;
   logic [LANES-1:0][23:0]  result_a;
@@ -347,10 +347,10 @@ module sse_core #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [47:0] sum_a;
     logic [47:0] carry_a;
-    logic        done_a;
+    logic [2:0]  done_a;
     logic [47:0] sum_b;
     logic [47:0] carry_b;
-    logic        done_b;
+    logic [2:0]  done_b;
 
     sse_mac_lane u_lane_a (
       .clk       (clk),
@@ -358,7 +358,7 @@ module sse_core #(
       .scan_en   (scan_en),
       .active    (lane_active),
       .coef      (sram_read_data[k / 2][18 * (k % 2) +: 18]),
-      .operand   (broadcast_a),
+      .operand   (broadcast_a[24 * (k / 2) +: 24]),
       .first     (lane_first),
       .last      (lane_last),
       .use_h     (lane_use_h),
@@ -384,7 +384,7 @@ module sse_core #(
       .scan_en   (scan_en),
       .active    (lane_active),
       .coef      (sram_read_data[2 + k / 2][18 * (k % 2) +: 18]),
-      .operand   (broadcast_b),
+      .operand   (broadcast_b[24 * (k / 2) +: 24]),
       .first     (lane_first),
       .last      (lane_last),
       .use_h     (lane_use_h),

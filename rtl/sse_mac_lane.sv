@@ -16,7 +16,7 @@ module sse_mac_lane (
   input  logic [23:0] preload_h,
   output logic [47:0] acc_sum,
   output logic [47:0] acc_carry,
-  output logic        acc_done
+  output logic [2:0]  acc_done
 );
 
   // Minus the sum of 2^(18+2i) for the twelve rows, which undoes the
@@ -224,7 +224,7 @@ module sse_mac_lane (
   // S3: product in carry-save form
   (* keep *) logic [47:0] s3_sum_q;
   (* keep *) logic [47:0] s3_carry_q;
-  (* keep *) logic [3:0]  s3_first_q;
+  (* keep *) logic [11:0] s3_first_q;
   (* keep *) logic [1:0]  s3_use_h_q;
   (* keep *) logic        s3_last_q;
 
@@ -241,9 +241,11 @@ module sse_mac_lane (
     end
   end
 
-  // The first flag is held four times and the preload flag twice, so that
-  // no copy drives more than 24 loads with its scan path.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_first_copy
+  // The first flag is held twelve times, one copy for each four accumulator
+  // bits, and the preload flag twice, so that no copy drives more than 24
+  // loads with its scan path. Synthesis folds the select into both adders of
+  // the accumulator, so each bit takes four loads of its copy.
+  for (genvar copy = 0; copy < 12; copy++) begin : g_first_copy
     (* keep *)
     always_ff @(posedge lane_clk) begin
       if (!local_rst_n_q) begin
@@ -281,8 +283,8 @@ module sse_mac_lane (
 
   always_comb begin
     for (int k = 0; k < 48; k++) begin
-      addend_sum[k]   = s3_first_q[k/12] ? preload[k] : s4_acc_sum_q[k];
-      addend_carry[k] = ~s3_first_q[k/12] & s4_acc_carry_q[k];
+      addend_sum[k]   = s3_first_q[k/4] ? preload[k] : s4_acc_sum_q[k];
+      addend_carry[k] = ~s3_first_q[k/4] & s4_acc_carry_q[k];
     end
   end
 
@@ -300,18 +302,23 @@ module sse_mac_lane (
   assign acc_next_carry = csa_carry(merge_sum, merge_carry, addend_sum);
 
   // S4: accumulator
-  (* keep *) logic s4_done_q;
+  // The done flag is held three times: one copy for the round stage's valid
+  // flag and one for each half of its result register's load enable.
+  (* keep *) logic [2:0] s4_done_q;
 
   always_ff @(posedge lane_clk) begin
     s4_acc_sum_q   <= acc_next_sum;
     s4_acc_carry_q <= acc_next_carry;
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (!local_rst_n_q) begin
-      s4_done_q <= 1'b0;
-    end else begin
-      s4_done_q <= s3_last_q;
+  for (genvar copy = 0; copy < 3; copy++) begin : g_done_copy
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      if (!local_rst_n_q) begin
+        s4_done_q[copy] <= 1'b0;
+      end else begin
+        s4_done_q[copy] <= s3_last_q;
+      end
     end
   end
 

@@ -4,7 +4,9 @@
 module sse_round_sat (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        load,
+  // three equal copies of the lane's done flag: bit 0 sets the valid flag,
+  // bits 1 and 2 load the low and high halves of the result
+  input  logic [2:0]  load,
   input  logic [47:0] acc_sum,
   input  logic [47:0] acc_carry,
   output logic [23:0] result,
@@ -52,8 +54,14 @@ module sse_round_sat (
   logic        round_valid_q;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      round_result_q <= saturated;
+    if (load[1]) begin
+      round_result_q[11:0] <= saturated[11:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load[2]) begin
+      round_result_q[23:12] <= saturated[23:12];
     end
   end
 
@@ -61,7 +69,7 @@ module sse_round_sat (
     if (!local_rst_n_q) begin
       round_valid_q <= 1'b0;
     end else begin
-      round_valid_q <= load;
+      round_valid_q <= load[0];
     end
   end
 

@@ -13,8 +13,10 @@ module sse_state_store #(
 
   input  logic [39:0]           column_select,
   input  logic [7:0][23:0]      sources,
-  output logic [23:0]           broadcast_a,
-  output logic [23:0]           broadcast_b,
+  // two equal copies for each array, bits 23:0 for lanes 0 and 1 and bits
+  // 47:24 for lanes 2 and 3
+  output logic [47:0]           broadcast_a,
+  output logic [47:0]           broadcast_b,
 
   input  logic                  preload_upper,
   output logic [LANES-1:0][23:0] preload_a,
@@ -141,42 +143,49 @@ module sse_state_store #(
     end
   end
 
-  // One clone for each array, placed in its lane channel, each feeding the
-  // Booth encoders of four lanes. Keep goes on the processes, because Yosys
-  // merges equal flip-flops even when their wires carry keep.
-  logic [23:0] broadcast_a_q;
-  logic [23:0] broadcast_b_q;
+  // Two clones for each array, each placed by its pair of lanes and feeding
+  // the Booth encoders of two lanes, which keeps every bit near 12 loads.
+  // Keep goes on the processes, because Yosys merges equal flip-flops even
+  // when their wires carry keep.
+  logic [1:0][23:0] broadcast_a_q;
+  logic [1:0][23:0] broadcast_b_q;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    broadcast_a_q <= column_value;
-  end
+  for (genvar copy = 0; copy < 2; copy++) begin : g_broadcast
+    (* keep *)
+    always_ff @(posedge clk) begin
+      broadcast_a_q[copy] <= column_value;
+    end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    broadcast_b_q <= column_value;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      broadcast_b_q[copy] <= column_value;
+    end
   end
 
   assign broadcast_a = broadcast_a_q;
   assign broadcast_b = broadcast_b_q;
 
   // stage 2 preload
-  // One copy of the row group select for each lane, each driving 24
-  // multiplexers. A lane samples its preload on the S4 edge of a row's
-  // first word, E102 and E118, and the select settles well before both.
-  logic [2*LANES-1:0] preload_upper_q;
+  // Three copies of the row group select for each lane, each driving the
+  // multiplexers of eight preload bits, which synthesis builds with the
+  // select and its inverse, so 16 loads a copy. A lane samples its preload
+  // on the S4 edge of a row's first word, E102 and E118, and the select
+  // settles well before both.
+  logic [3*2*LANES-1:0] preload_upper_q;
 
-  for (genvar k = 0; k < 2 * LANES; k++) begin : g_preload_select
+  for (genvar k = 0; k < 3 * 2 * LANES; k++) begin : g_preload_select
     (* keep *)
     always_ff @(posedge clk) begin
       preload_upper_q[k] <= preload_upper;
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      preload_a[k] = preload_upper_q[k] ? h_q[LANES + k] : h_q[k];
-      preload_b[k] = preload_upper_q[LANES + k] ? h_q[3*LANES + k] : h_q[2*LANES + k];
+  for (genvar k = 0; k < LANES; k++) begin : g_preload
+    for (genvar third = 0; third < 3; third++) begin : g_third
+      assign preload_a[k][8*third +: 8] = preload_upper_q[3*k + third]
+                                        ? h_q[LANES + k][8*third +: 8] : h_q[k][8*third +: 8];
+      assign preload_b[k][8*third +: 8] = preload_upper_q[3*(LANES + k) + third]
+                                        ? h_q[3*LANES + k][8*third +: 8] : h_q[2*LANES + k][8*third +: 8];
     end
   end
 

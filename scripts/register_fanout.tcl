@@ -14,17 +14,17 @@ set datapath {
   {^u_state_store\.(x_q|xg_q|columns)}         "state x and xg, inputs of the broadcast mux"
   {^u_state_store\.state_signs}                "sign bits of x, also read by the lookup"
   {^u_state_store\.h_q}                        "history term h, the stage 2 preload"
-  {^u_state_store\.preload_upper_q}            "preload select of one lane"
+  {^u_state_store\.preload_upper_q}            "preload select of eight bits of one lane"
   {^u_source_buffer\.(active_q|sources)}       "active sources, broadcast columns 16 to 23"
 }
 
 # copies made for fanout, and any made by a tool
 set clone_families {
   {\.s1_coef_(lo|hi)_q}        "coefficient, one copy for each half of the rows"
-  {\.s3_first_q}               "first flag, four copies for the accumulator select"
+  {\.s3_first_q}               "first flag, twelve copies for the accumulator select"
   {\.s3_use_h_q}               "preload flag, two copies"
-  {^u_state_store\.broadcast_} "broadcast, one copy for each array"
-  {\.preload_upper_q}          "preload select, one copy for each lane"
+  {^u_state_store\.broadcast_} "broadcast, one copy for each pair of lanes"
+  {\.preload_upper_q}          "preload select, three copies for each lane"
   {clone|_copy|_dup}           "copies made by a tool"
 }
 

@@ -51,6 +51,7 @@ module sse_mac_lane_tb;
   logic [23:0] preload_h;
   logic [47:0] acc_sum;
   logic [47:0] acc_carry;
+  logic [2:0]  acc_done_copies;
   logic        acc_done;
   logic [23:0] result;
   logic        result_valid;
@@ -68,13 +69,16 @@ module sse_mac_lane_tb;
     .preload_h (preload_h),
     .acc_sum   (acc_sum),
     .acc_carry (acc_carry),
-    .acc_done  (acc_done)
+    .acc_done  (acc_done_copies)
   );
+
+  // The lane holds its done flag three times; every copy must match.
+  assign acc_done = acc_done_copies[0];
 
   sse_round_sat u_round (
     .clk          (clk),
     .rst_n        (rst_n),
-    .load         (acc_done),
+    .load         (acc_done_copies),
     .acc_sum      (acc_sum),
     .acc_carry    (acc_carry),
     .result       (result),
@@ -330,8 +334,8 @@ module sse_mac_lane_tb;
         end
       end
     end
-    if (acc_done != done_expected) begin
-      fail($sformatf("acc_done %b, expected %b", acc_done, done_expected));
+    if (acc_done_copies != {3{done_expected}}) begin
+      fail($sformatf("acc_done copies %b, expected %b in each", acc_done_copies, done_expected));
     end
 
     if (pending.size() > 0 && pending[0].due == edge_count) begin
