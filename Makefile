@@ -4,6 +4,7 @@ BUILD       ?= build/$(DESIGN)
 SETUP       := flow/$(DESIGN)/setup.tcl
 FLOW        := flow/lib
 OPENROAD    := openroad -no_init -no_splash -exit
+PYTHON_EXE  ?= python3
 export SETUP DESIGN_JSON BUILD
 
 SHELL       := /bin/bash
@@ -112,9 +113,9 @@ clean:
 
 # Tests: the model, the lane, the bench through signoff, the flow through placement and the
 # project's own checks. This is the README's test command and what CI runs.
-.PHONY: test model-check unit-check bench-check four-state placed-checks signoff own-checks views
+.PHONY: test model-check unit-check bench-check four-state placed-checks signoff own-checks views spacing-self-test
 
-test: model-check unit-check four-state bench-check flow-ci placed-checks
+test: model-check unit-check four-state spacing-self-test bench-check flow-ci placed-checks
 
 model-check:
 	python3 model/test_model.py
@@ -122,6 +123,10 @@ model-check:
 
 unit-check:
 	bash tests/unit/run_mac_lane.sh
+
+# The M4 spacing script beside the SRAM pins must fail on a bad input and pass a good one.
+spacing-self-test:
+	$(PYTHON_EXE) scripts/macro_pin_spacing.py --self-test
 
 four-state:
 	scripts/own_check.sh four_state bash scripts/four_state.sh
@@ -139,13 +144,14 @@ signoff: $(BUILD)/10_final.gds
 	-signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(DESIGN)
 	$(MAKE) own-checks
 
-own-checks: $(BUILD)/10_final.odb
+own-checks: $(BUILD)/10_final.gds
 	-scripts/own_check.sh four_state bash scripts/four_state.sh
 	-scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(BUILD)/10_final.odb
 	-scripts/own_check.sh stage_balance env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/stage_balance.tcl
 	-scripts/own_check.sh register_fanout env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/register_fanout.tcl
 	-scripts/own_check.sh vt_share env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/vt_share.tcl
 	-scripts/own_check.sh clock_report env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/clock_report.tcl
+	-scripts/own_check.sh macro_pin_spacing $(PYTHON_EXE) scripts/macro_pin_spacing.py $(BUILD)/10_final.gds
 
 # Hand-off views: GDS, LEF, Liberty and SPEF by corner, netlist and SDC
 views: $(BUILD)/10_final.gds

@@ -76,10 +76,12 @@ The project's own checks, each run by ``make test`` or ``make signoff``:
      - SLVT at most 32% of the standard cells
    * - ``scripts/clock_report.tcl``
      - Utilization, clock skew and insertion delay at SS and FF
+   * - ``scripts/macro_pin_spacing.py``
+     - No M4 shape of the block within 40 nm across of another M4 shape or SRAM pin (the drc rule M4.S.2), counting apart the pairs that lie wholly in the SRAM abstract; stands in while sign-off's item for that rule is open as a tool row
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin edges and layers, macro orientation, routing layers and chains of the placed design
 
-The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``.
+The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist; for the spacing script, a layout it builds itself with a block wire 24 nm from an SRAM pin, run by ``make test`` on every CI run), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``.
 
 Case files
 ----------

@@ -32,13 +32,20 @@ proc read_constraints {{mode ""}} {
 
   # Scan enable is left free in the flow, so the enable tree is buffered and scan paths get
   # hold repair. It changes only in shift mode, so it gets the shift period, eleven core cycles.
+  # Like every other port it counts from the mean clock arrival at the registers, as the shift
+  # constraints time it: from the clock pin, each enable pin would miss hold by the tree's
+  # insertion delay and take hold buffers that sign-off does not call for.
   if {$mode eq [lindex $::sdc_modes 0]} {
     set enable [get_ports $::scan_enable_port]
     unset_case_analysis $enable
-    set_input_delay -clock clk 0 $enable
+    set_input_delay {*}[at_mean_arrival clk] 0 $enable
     set cycles [expr {int(floor($::shift_period_ps / [get_property [get_clocks clk] period]))}]
     set_multicycle_path -setup $cycles -from $enable
     set_multicycle_path -hold [expr {$cycles - 1}] -from $enable
+    # Into the pclk flops the crossing bound of one core period, counted without clock latency,
+    # would take the enable's arrival at the mean clock arrival as data delay. The enable gets
+    # the same shift period there.
+    set_max_delay [expr {$cycles * [get_property [get_clocks clk] period]}] -from $enable -to [get_clocks pclk]
   }
 }
 
@@ -54,9 +61,22 @@ proc set_layers {} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
+# A built tree puts buffers or inverters between the clock port and its sinks. The SDC
+# propagates the clocks once the tree is built, so that every stage after it, and the reports,
+# time the tree's real latencies and not ideal clocks.
+proc clock_tree_present {} {
+  set bterm [[ord::get_db_block] findBTerm clk]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 proc read_stage {odb {corners ""}} {
   read_libraries $corners
   read_db $odb
+  set ::clock_tree_built [clock_tree_present]
   read_constraints
   set_layer_parasitics
   set_layers

@@ -17,6 +17,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Slew and capacitance first, with the tree's loads and a margin for routing, which lengthens
+# the nets that placement estimated.
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

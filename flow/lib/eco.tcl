@@ -1,8 +1,201 @@
 # Stage 9: the block's scripted ECO on the routed database
+# The routed wires are extracted with the platform's rules and timed at both corners. The edits
+# only swap cells between threshold-voltage flavours, whose layouts share every pin and
+# outline, so the routed wires stay as they are and the extraction stays valid. The stage
+# refuses any other change.
+#
+# Repair with the resizer here would need its estimates for the nets that it changes, and on a
+# routed database it stopped on those (RSZ-0074); an incremental detailed route of the changed
+# nets stopped on pin access (DRT-1231) or did not converge.
 source [file dirname [info script]]/common.tcl
 
 read_stage $stage_dir/8_route.odb
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/9_eco.spef
+foreach corner [dict keys $corners] { read_spef -corner $corner $stage_dir/9_eco.spef }
+report_stage 9_eco_before
+
+set ::eco_masters [dict create]
+foreach inst [$block getInsts] { dict set ::eco_masters [$inst getName] [[$inst getMaster] getName] }
+set ::eco_swaps 0
+
+# The flavour twin of a cell, or "" when the library has none.
+proc vt_twin {master vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $master -> stem old]} { return "" }
+  if {$old eq $vt} { return "" }
+  set twin ${stem}$vt
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} { return "" }
+  return $twin
+}
+
+proc vt_of {master} {
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} $master -> vt]} { return $vt }
+  return ""
+}
+
+proc swap_cell {name twin} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+  incr ::eco_swaps
+}
+
+# Cells on a path that may change flavour: not the endpoint's register, no macro, no clock gate
+# and no clock tree cell.
+proc path_cells {path_end} {
+  set endpoint [file dirname [get_full_name [$path_end pin]]]
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    # ports have no cell
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] < 0} continue
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {$name eq $endpoint || $name in $cells} continue
+    set master [get_property $inst ref_name]
+    if {[regexp {^(fakeram|ICG|TAP|FILL|DECAP)} $master]} continue
+    if {[regexp {^clk|^clkbuf|^delaybuf} $name]} continue
+    lappend cells $name
+  }
+  return $cells
+}
+
+proc path_cells_of {ends} {
+  set names {}
+  foreach path_end $ends {
+    foreach name [path_cells $path_end] {
+      if {$name ni $names} { lappend names $name }
+    }
+  }
+  return $names
+}
+
+# Setup: cells on paths under the margin at the slow corner go to SLVT, worst path first.
+# find_timing_paths and worst_slack take and give the SDC's unit (ps); a path end's slack is in
+# seconds.
+proc eco_setup_swaps {margin_ps rounds} {
+  set margin $margin_ps
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    # Path objects do not outlive a swap, so the cells are gathered first.
+    set names [path_cells_of $ends]
+    set changed 0
+    foreach name $names {
+      set twin [vt_twin [get_property [get_cells $name] ref_name] SL]
+      if {$twin eq ""} continue
+      swap_cell $name $twin
+      incr changed
+    }
+    utl::info FLW 80 [format "setup round %d: %d endpoints under %.0f ps, %d cells to SLVT, worst setup now %.1f ps" \
+      $round [llength $ends] $margin_ps $changed [worst_slack -max]]
+    if {!$changed} break
+  }
+}
+
+# Hold: cells on paths under the margin at the fast corner go one flavour slower (SLVT to the
+# routed flavour, LVT to RVT), while the worst setup slack through the cell stays above the
+# setup floor.
+proc eco_hold_swaps {margin_ps setup_floor_ps rounds} {
+  set margin $margin_ps
+  set floor [expr {$setup_floor_ps * 1e-12}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    set names [path_cells_of $ends]
+    set changed 0
+    foreach name $names {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set vt [vt_of $master]
+      set slower [dict get {SL L L R R ""} $vt]
+      if {$slower eq ""} continue
+      set twin [vt_twin $master $slower]
+      if {$twin eq ""} continue
+      swap_cell $name $twin
+      if {[worst_slack_through [get_cells $name]] < $floor} {
+        swap_cell $name $master
+        continue
+      }
+      incr changed
+    }
+    utl::info FLW 81 [format "hold round %d: %d endpoints under %.0f ps, %d cells slowed, worst hold now %.1f ps" \
+      $round [llength $ends] $margin_ps $changed [worst_slack -min]]
+    if {!$changed} break
+  }
+}
+
+proc worst_slack_through {cell} {
+  set worst 1.0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+    foreach path_end $paths { set worst [expr {min($worst, [$path_end slack])}] }
+  }
+  return $worst
+}
+
+# Slew: the driver of each net with a pin over its limit goes to SLVT.
+proc slew_violators {} {
+  set report $::stage_dir/reports/9_eco_slew.txt
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set pins {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      if {$pin ni $pins} { lappend pins $pin }
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc eco_slew_swaps {} {
+  set pins [slew_violators]
+  set drivers {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_full_name [$driver instance]]
+      if {$inst ni $drivers} { lappend drivers $inst }
+    }
+  }
+  set changed 0
+  foreach name $drivers {
+    set twin [vt_twin [get_property [get_cells $name] ref_name] SL]
+    if {$twin eq ""} continue
+    swap_cell $name $twin
+    incr changed
+  }
+  utl::info FLW 82 "slew: [llength $pins] pins over the limit, $changed of [llength $drivers] drivers to SLVT, [llength [slew_violators]] pins over after"
+}
+
 source [file dirname $::env(SETUP)]/eco.tcl
+
+# Only flavour swaps: the same cells, each with the outline and pins of what was routed.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $::eco_masters $name]} { utl::error FLW 83 "ECO added $name; this stage does not route" }
+  set old [dict get $::eco_masters $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  regsub {_(L|SL|R)$} $old {} old_stem
+  regsub {_(L|SL|R)$} $new {} new_stem
+  if {$old_stem ne $new_stem} { utl::error FLW 84 "ECO changed $name from $old to $new, not a flavour swap" }
+  incr changed
+}
+if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $::eco_masters]} {
+  utl::error FLW 85 "ECO removed cells; this stage does not route"
+}
+utl::info FLW 86 "ECO: $changed cells changed flavour, $::eco_swaps swaps made"
+
+global_connect
+check_placement -verbose
 write_stage 9_eco
-estimate_parasitics -global_routing
 report_stage 9_eco

@@ -8,6 +8,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 global_route -congestion_report_file $stage_dir/reports/8_congestion.rpt
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental

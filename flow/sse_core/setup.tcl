@@ -3,7 +3,10 @@
 set design sse_core
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
+# The thread count is pinned, since placement and routing repeat exactly only at a fixed count.
 set threads 8
+# A trial beside a main run may ask for fewer; results then differ from the pinned count.
+if {[info exists ::env(FLOW_THREADS)]} { set threads $::env(FLOW_THREADS) }
 
 # design sources
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
@@ -87,3 +90,10 @@ set place_density 0.62
 # which left hold misses of up to 10 ps at FF on the stream inputs in the first routed run.
 set setup_margin_ps 10
 set hold_margin_ps 20
+# Slew and capacitance repair after the tree and after global routing keeps this share of the
+# Liberty limits free: the second routed block had 162 pins over the slew limit behind a buffer
+# that placement had sized for shorter wires.
+set slew_margin_pct 20
+# The ECO on the routed database aims at these slacks on the flow's own extraction.
+set eco_setup_margin_ps 8
+set eco_hold_margin_ps 4
