@@ -347,10 +347,10 @@ module sse_core #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [47:0] sum_a;
     logic [47:0] carry_a;
-    logic [2:0]  done_a;
+    logic [4:0]  done_a;
     logic [47:0] sum_b;
     logic [47:0] carry_b;
-    logic [2:0]  done_b;
+    logic [4:0]  done_b;
 
     sse_mac_lane u_lane_a (
       .clk       (clk),

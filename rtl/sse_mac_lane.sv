@@ -16,7 +16,7 @@ module sse_mac_lane (
   input  logic [23:0] preload_h,
   output logic [47:0] acc_sum,
   output logic [47:0] acc_carry,
-  output logic [2:0]  acc_done
+  output logic [4:0]  acc_done
 );
 
   // Minus the sum of 2^(18+2i) for the twelve rows, which undoes the
@@ -75,12 +75,13 @@ module sse_mac_lane (
   // S1: digits and coefficient
   // Stage registers carry keep so that synthesis names their flops after
   // them and not after a wire that they feed unchanged. The coefficient is
-  // held twice, one copy for rows 0 to 5 and one for rows 6 to 11, to keep
-  // every bit within 24 loads, and keep on those processes stops synthesis
-  // from merging the copies. The digit selects are held twice as well, one
+  // held three times, one copy for each four rows, which keeps every bit near
+  // eight loads and the S2 paths short, and keep on those processes stops
+  // synthesis from merging the copies. The digit selects are held twice as well, one
   // copy for the low ten bits of each row and one for the high nine, which
   // takes the fanout of 19 off the S2 paths.
   (* keep *) logic [17:0] s1_coef_lo_q;
+  (* keep *) logic [17:0] s1_coef_mid_q;
   (* keep *) logic [17:0] s1_coef_hi_q;
   (* keep *) logic [11:0] s1_neg_q;
   (* keep *) logic [11:0] s1_one_q;
@@ -95,6 +96,11 @@ module sse_mac_lane (
   (* keep *)
   always_ff @(posedge lane_clk) begin
     s1_coef_lo_q <= coef;
+  end
+
+  (* keep *)
+  always_ff @(posedge lane_clk) begin
+    s1_coef_mid_q <= coef;
   end
 
   (* keep *)
@@ -141,7 +147,7 @@ module sse_mac_lane (
       logic [18:0] select_one;
       logic [18:0] select_two;
       logic [18:0] select_neg;
-      multiplicand = (i < 6) ? s1_coef_lo_q : s1_coef_hi_q;
+      multiplicand = (i < 4) ? s1_coef_lo_q : (i < 8) ? s1_coef_mid_q : s1_coef_hi_q;
       select_one = {{9{s1_one_hi_q[i]}}, {10{s1_one_q[i]}}};
       select_two = {{9{s1_two_hi_q[i]}}, {10{s1_two_q[i]}}};
       select_neg = {{9{s1_neg_hi_q[i]}}, {10{s1_neg_q[i]}}};
@@ -302,16 +308,16 @@ module sse_mac_lane (
   assign acc_next_carry = csa_carry(merge_sum, merge_carry, addend_sum);
 
   // S4: accumulator
-  // The done flag is held three times: one copy for the round stage's valid
-  // flag and one for each half of its result register's load enable.
-  (* keep *) logic [2:0] s4_done_q;
+  // The done flag is held five times: one copy for the round stage's valid
+  // flag and one for each quarter of its result register's load enable.
+  (* keep *) logic [4:0] s4_done_q;
 
   always_ff @(posedge lane_clk) begin
     s4_acc_sum_q   <= acc_next_sum;
     s4_acc_carry_q <= acc_next_carry;
   end
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_done_copy
+  for (genvar copy = 0; copy < 5; copy++) begin : g_done_copy
     (* keep *)
     always_ff @(posedge lane_clk) begin
       if (!local_rst_n_q) begin

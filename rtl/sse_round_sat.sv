@@ -4,9 +4,9 @@
 module sse_round_sat (
   input  logic        clk,
   input  logic        rst_n,
-  // three equal copies of the lane's done flag: bit 0 sets the valid flag,
-  // bits 1 and 2 load the low and high halves of the result
-  input  logic [2:0]  load,
+  // five equal copies of the lane's done flag: bit 0 sets the valid flag,
+  // bits 1 to 4 load the four quarters of the result
+  input  logic [4:0]  load,
   input  logic [47:0] acc_sum,
   input  logic [47:0] acc_carry,
   output logic [23:0] result,
@@ -53,15 +53,11 @@ module sse_round_sat (
   logic [23:0] round_result_q;
   logic        round_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (load[1]) begin
-      round_result_q[11:0] <= saturated[11:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load[2]) begin
-      round_result_q[23:12] <= saturated[23:12];
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_result
+    always_ff @(posedge clk) begin
+      if (load[1 + quarter]) begin
+        round_result_q[6*quarter +: 6] <= saturated[6*quarter +: 6];
+      end
     end
   end
 

@@ -20,9 +20,10 @@ set datapath {
 
 # copies made for fanout, and any made by a tool
 set clone_families {
-  {\.s1_coef_(lo|hi)_q}        "coefficient, one copy for each half of the rows"
+  {\.s1_coef_(lo|mid|hi)_q}    "coefficient, one copy for each four rows"
   {\.s3_first_q}               "first flag, twelve copies for the accumulator select"
   {\.s3_use_h_q}               "preload flag, two copies"
+  {\.(acc_done|s4_done_q)}     "done flag, five copies: valid and each quarter of the round result"
   {^u_state_store\.broadcast_} "broadcast, one copy for each pair of lanes"
   {\.preload_upper_q}          "preload select, three copies for each lane"
   {clone|_copy|_dup}           "copies made by a tool"

@@ -51,7 +51,7 @@ module sse_mac_lane_tb;
   logic [23:0] preload_h;
   logic [47:0] acc_sum;
   logic [47:0] acc_carry;
-  logic [2:0]  acc_done_copies;
+  logic [4:0]  acc_done_copies;
   logic        acc_done;
   logic [23:0] result;
   logic        result_valid;
@@ -72,7 +72,7 @@ module sse_mac_lane_tb;
     .acc_done  (acc_done_copies)
   );
 
-  // The lane holds its done flag three times; every copy must match.
+  // The lane holds its done flag five times; every copy must match.
   assign acc_done = acc_done_copies[0];
 
   sse_round_sat u_round (
@@ -334,7 +334,7 @@ module sse_mac_lane_tb;
         end
       end
     end
-    if (acc_done_copies != {3{done_expected}}) begin
+    if (acc_done_copies != {5{done_expected}}) begin
       fail($sformatf("acc_done copies %b, expected %b in each", acc_done_copies, done_expected));
     end
 
