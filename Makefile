@@ -79,10 +79,11 @@ $(BUILD)/hash/route: $(BUILD)/7_cts.odb $(COMMON) $(FLOW)/route.tcl FORCE
 $(BUILD)/8_route.odb: $(BUILD)/hash/route
 	$(call stage,$(FLOW)/route.tcl,8_route)
 
-$(BUILD)/hash/eco: $(BUILD)/8_route.odb $(COMMON) $(FLOW)/eco.tcl flow/$(DESIGN)/eco.tcl FORCE
+$(BUILD)/hash/eco: $(BUILD)/8_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl flow/$(DESIGN)/eco.tcl FORCE
 	$(content_hash)
 $(BUILD)/9_eco.odb: $(BUILD)/hash/eco
 	$(call stage,$(FLOW)/eco.tcl,9_eco)
+	$(call stage,$(FLOW)/eco_apply.tcl,9_eco_apply)
 
 $(BUILD)/hash/final: $(BUILD)/9_eco.odb $(COMMON) $(FLOW)/final.tcl $(FLOW)/stream_gds.py FORCE
 	$(content_hash)

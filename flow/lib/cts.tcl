@@ -9,6 +9,36 @@ set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+# A register that the tree builder hangs on a trunk net, far from that net's driver, sees the
+# trunk's long wire: in the third routed block one such flop had 80.8 ps of clock slew at TT
+# (limit 60). Each gets a leaf buffer of its own beside it.
+set far_dbu [ord::microns_to_dbu $cts_far_sink_um]
+set leafed 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  set driver_name [[$driver getInst] getName]
+  if {![string match clkbuf_* $driver_name] || [string match *leaf* $driver_name]} continue
+  lassign [$driver getAvgXY] ok dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok sx sy
+    if {abs($sx - $dx) + abs($sy - $dy) <= $far_dbu} continue
+    incr leafed
+    insert_buffer -buffer_cell $cts_leaf_buffer -net [get_nets [$net getName]] \
+      -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy]] \
+      -buffer_name clkbuf_far_$leafed -net_name clknet_far_$leafed
+  }
+}
+utl::info FLW 40 "clock tree: $leafed registers far from their trunk driver got a leaf buffer"
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

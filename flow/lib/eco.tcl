@@ -12,6 +12,7 @@ source [file dirname [info script]]/common.tcl
 read_stage $stage_dir/8_route.odb
 set block [ord::get_db_block]
 
+# This session's wires lose the router's patches to extraction: it writes no database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/9_eco.spef
@@ -177,7 +178,10 @@ proc eco_slew_swaps {} {
 
 source [file dirname $::env(SETUP)]/eco.tcl
 
-# Only flavour swaps: the same cells, each with the outline and pins of what was routed.
+# The swaps are written out and applied to the routed database in a session of its own
+# (eco_apply.tcl), since extraction drops the router's patches from the wires of this one.
+set handle [open $stage_dir/9_eco_swaps.tcl w]
+puts $handle "# flavour swaps of the ECO, written by flow/lib/eco.tcl"
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -185,17 +189,12 @@ foreach inst [$block getInsts] {
   set old [dict get $::eco_masters $name]
   set new [[$inst getMaster] getName]
   if {$old eq $new} continue
-  regsub {_(L|SL|R)$} $old {} old_stem
-  regsub {_(L|SL|R)$} $new {} new_stem
-  if {$old_stem ne $new_stem} { utl::error FLW 84 "ECO changed $name from $old to $new, not a flavour swap" }
+  puts $handle [list eco_swap $name $old $new]
   incr changed
 }
-if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $::eco_masters]} {
+close $handle
+if {[llength [$block getInsts]] != [dict size $::eco_masters]} {
   utl::error FLW 85 "ECO removed cells; this stage does not route"
 }
 utl::info FLW 86 "ECO: $changed cells changed flavour, $::eco_swaps swaps made"
-
-global_connect
-check_placement -verbose
-write_stage 9_eco
 report_stage 9_eco

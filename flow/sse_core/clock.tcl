@@ -6,3 +6,6 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 24
 set cts_cluster_diameter 30
+# A register on a trunk net farther than this from the net's driver gets its own leaf buffer.
+set cts_far_sink_um 40
+set cts_leaf_buffer BUFx8_ASAP7_75t_L
