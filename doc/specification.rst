@@ -125,7 +125,7 @@ The MAC is fixed at four stages, from the operand registers (S1) to the accumula
      - Registers
      - Logic
    * - S1
-     - Two copies of the coefficient, the Booth digits
+     - Three copies of the coefficient, the Booth digits held twice
      - SRAM read, or broadcast and radix-4 Booth encoding
    * - S2
      - Partial-product rows after the first compressor levels
@@ -197,7 +197,7 @@ The first synthesis of the full RTL (``make synth``, mapped for delay at SS with
    * - Sequencer
      - 296
 
-Holding each lane's Booth digit selects twice, which balanced the MAC stages, added 288 flip-flops. Placement, scan and repair bring the block to about 54,000 cells.
+Holding each lane's Booth digit selects twice, which balanced the MAC stages, added 288 flip-flops. After the RTL freeze the register fanout and stage balance reports of the routed block called for more copies: the accumulator's first flag twelve times in each lane, the preload select three times for each lane, the broadcast operand once for each pair of lanes, the coefficient three times and the done flag five times. Synthesis then gives 48,362 cells. Placement, scan, hold repair and the clock tree bring the block to about 56,000 cells.
 
 Floorplan
 ---------
