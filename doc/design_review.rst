@@ -26,7 +26,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - A 48-bit carry-propagate add in S4 left S4 about 240 ps slower than S1, against a balance band of 89 ps.
      - serious
      - Carry-save accumulator, with the add, shift and saturation in the round stage and 2^14 preloaded. Stage budgets are derived in the specification.
-     - Stage-balance script on every placement (67.8 ps placed) and on the final database (90.0 ps, listed as a miss)
+     - Stage-balance script on every placement and on the final database (71.2 ps in the fourth full pass, after the coefficient was held three times)
    * - R4
      - The region widths added up to 212 um against a 210 um die, and 212 x 200 um gives 45 to 47% utilization instead of 53%.
      - moderate
@@ -35,8 +35,8 @@ The plan was reviewed before design work by reading it against the requirements,
    * - R5
      - One coefficient register per lane drove 24 loads per bit plus the scan path, and 37 on the sign bit.
      - moderate
-     - Two copies of each lane's coefficient register, each feeding half of the partial-product rows.
-     - Register fanout script on the final netlist (coefficient copies at most 15 loads; other flags still over, listed as a miss); equivalence passes
+     - Copies of each lane's coefficient register, each feeding a share of the partial-product rows: two at first, three after the routed stage balance report; the flags that the fanout report named later are held several times as well.
+     - Register fanout script on the final netlist (fourth full pass: no register over 24 loads, at most 20); equivalence passes
    * - R6
      - A swap that exchanged shadow and active buffers brought stale sources back after a partial update, and a last beat accepted on the strobe's edge could be lost.
      - moderate

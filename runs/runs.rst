@@ -66,3 +66,33 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, 4 deck
      - 7,027
      - Second full pass and RTL freeze
+   * - Third full pass
+     - 0ad09c1
+     - sign-off
+     - +9.5
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router; patches lost, 13,894 M2 min-area
+     - 7,110
+     - Third and fourth full passes
+   * - Fourth full pass
+     - a68907d
+     - sign-off
+     - +19.2
+     - 0
+     - -0.15 (FF)
+     - 0
+     - 0 router, 4 deck (SRAM abstract)
+     - 7,158
+     - Third and fourth full passes
+   * - Fourth pass, ECO hold margin 8 ps
+     - 313f6db
+     - sign-off, OPEN
+     - +19.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router, 4 deck (SRAM abstract)
+     - 7,158
+     - Third and fourth full passes
