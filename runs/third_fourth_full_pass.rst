@@ -124,4 +124,4 @@ From the timing reports of the whole run (commit 313f6db), the path of least sla
      - +0.0080
      - the same
 
-The worst setup path at SS is the step input's budget: 578 ps outside the block, counted from the register at the mean clock arrival, then the input buffer and seven hold buffers (about 220 ps) before ``u_step_if.gate[8]``, whose clock arrives 34 ps after the mean reference. The hold buffers are there because the same inputs have a minimum delay of 0 outside, against a capture register clocked after the reference.
+The worst setup path at SS is the step input's budget: 578 ps outside the block, counted from the reference register's clock at 311 ps, then the input buffer and seven hold buffers (about 220 ps, put there by the flow's hold repair under its 20 ps margin) before ``u_step_if.gate[8]``, whose clock arrives at about 290 ps.
