@@ -13,7 +13,7 @@ The block's supply pins are ``VDD`` and ``VSS`` on M9. M8 and M9 are kept free o
 Clock and port timing
 ---------------------
 
-The step interface comes from the timing unit on the far side of the die, which uses 578 ps of the 889 ps period in each direction. The block's budgets count from the mean arrival of ``clk`` at its registers, not from the ``clk`` pin. The chip's clock tree must therefore deliver the block's mean register arrival in step with the timing unit's clock, which means that the chip tree balances to the block's insertion delay as given by its timing model. The step registers lie within a few picoseconds of that mean, so the budget holds for every pin. The source stream has 400 ps outside the block and APB 4.0 ns.
+The step interface comes from the timing unit on the far side of the die, which uses 578 ps of the 889 ps period in each direction. The block's budgets count from the mean arrival of ``clk`` at its registers, not from the ``clk`` pin. The chip's clock tree must therefore deliver the block's mean register arrival in step with the timing unit's clock, which means that the chip tree balances to the block's insertion delay as given by its timing model. The port registers lie within 33.2 ps of that mean at SS in the whole sign-off run of commit 313f6db (the bar is 44.5 ps, 5% of the period), and every port path meets its budget there. The mean ``clk`` arrival at the registers is 310.6 ps at SS and 179.5 ps at FF, that of ``pclk`` 73.5 ps at SS (``scripts/clock_report.tcl`` on the same database). The source stream has 400 ps outside the block and APB 4.0 ns.
 
 ``pclk`` is asynchronous to ``clk``, and the block synchronizes every signal that crosses. Both resets may be driven asynchronously, because each is synchronized in its own domain, but each clock must run while its reset is low, for at least the minimum length in the interface document.
 
