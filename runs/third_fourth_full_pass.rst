@@ -125,3 +125,8 @@ From the timing reports of the whole run (commit 313f6db), the path of least sla
      - the same
 
 The worst setup path at SS is the step input's budget: 578 ps outside the block, counted from the reference register's clock at 311 ps, then the input buffer and seven hold buffers (about 220 ps, put there by the flow's hold repair under its 20 ps margin) before ``u_step_if.gate[8]``, whose clock arrives at about 290 ps.
+
+Hand-off views
+--------------
+
+``make views`` on the final database of commit 313f6db wrote the GDS, the abstract LEF (47 kB), the netlist, both SDC files, and Liberty models and SPEF for the slow and fast corners, each corner in its own session (2.5 minutes). Both Liberty models were read back into OpenSTA, each with one cell ``sse_core`` of 298 pins; their arcs were not compared with the block's own timing.
