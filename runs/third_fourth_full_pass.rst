@@ -130,3 +130,8 @@ Hand-off views
 --------------
 
 ``make views`` on the final database of commit 313f6db wrote the GDS, the abstract LEF (47 kB), the netlist, both SDC files, and Liberty models and SPEF for the slow and fast corners, each corner in its own session (2.5 minutes). Both Liberty models were read back into OpenSTA, each with one cell ``sse_core`` of 298 pins; their arcs were not compared with the block's own timing.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit 313f6db, with an empty build folder, rebuilt every stage from synthesis to GDS, ran the whole sign-off and the project's own checks in 65 minutes (8 threads for the flow, beside other runs on the same machine). The routed stage's report and the ECO's swaps came out identical to the run above, the sign-off run ended in SIGNOFF OPEN with 27 checks passed and drc open on its tool row (lock had nothing to compare outside the project's usual place), its figures lay within 2% of ``runs/signoff.csv``, and every project check passed.
