@@ -45,7 +45,7 @@ The test command is
 
     make test
 
-It runs the model's checks, the MAC lane's unit bench, the four-state reset simulation, the self-test of the M4 spacing script, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT and scan shift checks. It took 15 minutes from a clean checkout on this machine (15 cores). `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks; from a clean checkout it took 65 minutes here and ended in SIGNOFF OPEN, as the runs record says. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist and SDC) into `build/sse_core/views/`.
+It runs the model's checks, the MAC lane's unit bench, the four-state reset simulation, the self-test of the M4 spacing script, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT and scan shift checks. It took 10 minutes from a clean checkout with an empty HOME on this machine (15 cores). `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks; from a clean checkout it took 65 minutes here and ended in SIGNOFF OPEN, as the runs record says. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist and SDC) into `build/sse_core/views/`.
 
 The project needs these tools, all installed on the machine: `signoff` (the sign-off command; its verdict alone signs the block off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
