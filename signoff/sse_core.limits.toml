@@ -86,3 +86,9 @@ macro_mw.fakeram7_2048x39 = 3.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 151
+
+# the outline fixed at RTL freeze, 194.4 x 199.53 um, sized for 53% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+min = 38780
+max = 38790
