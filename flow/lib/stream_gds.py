@@ -13,8 +13,11 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL", "R")
 ] + [os.path.join(platform, "lef", "fakeram7_2048x39.lef")]
-# Cells are read as empty placeholders and filled from the kit's GDS below.
-options.lefdef_config.macro_resolution_mode = 1
+# Every cell is read as an empty placeholder (mode 2 writes no LEF geometry) and the kit's GDS
+# fills the standard cells below. The SRAM has no layout in the kit, so its cell stays empty for
+# the chip to fill with the memory's own layout. Mode 1 would copy the LEF's pins and
+# obstructions into it, and drc would then read them as drawn metal.
+options.lefdef_config.macro_resolution_mode = 2
 
 layout = db.Layout()
 layout.read(def_file, options)
@@ -25,6 +28,11 @@ for vt in ("L", "SL", "R"):
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
 if empty:
     sys.exit(f"cells without layout: {' '.join(sorted(empty)[:10])}")
+
+# The SRAM placeholder must stay empty
+sram = layout.cell("fakeram7_2048x39")
+if sram is None or not sram.is_empty():
+    sys.exit("the SRAM cell fakeram7_2048x39 is missing or holds shapes")
 
 top = [cell for cell in layout.top_cells() if cell.name == os.environ.get("DESIGN", "sse_core")]
 if len(top) != 1:
