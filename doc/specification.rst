@@ -161,7 +161,7 @@ Clocks, resets and modes
      - 10 ns
      - APB slave and its half of the handshake
 
-The two clocks are asynchronous. The only crossings are the handshake (request, acknowledge and a flag that tells the APB slave whether ``clk`` logic is out of reset), each through a two-flop synchronizer, and the transfer's address, data and result, which are held stable while the request or acknowledge that qualifies them is up. The resets are synchronized in their own domains and act synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Their behaviour and minimum lengths are in the interface document. The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at 100 MHz). Clock gates (``ICGx1_ASAP7_75t_L`` with the test enable on ``scan_en``) cover each lane, each state vector, the table and the beat registers.
+The two clocks are asynchronous. The only crossings are the handshake (request, acknowledge and a flag that tells the APB slave whether ``clk`` logic is out of reset), each through a two-flop synchronizer, and the transfer's address, data and result, which are held stable while the request or acknowledge that qualifies them is up. The resets are synchronized in their own domains and act synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Their behaviour and minimum lengths are in the interface document. The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at 100 MHz). Clock gates (``ICGx1_ASAP7_75t_L`` with the test enable on ``scan_en``) cover each lane, each state vector, the table and the beat registers. A lane's gate is opened by the sequencer's lane enable, which is set from E1 to E135 of a step, so the lane's registers are clocked on E2 to E135 and hold their values between steps. In functional mode the gate is otherwise open only while the lane's registered copy of the core reset (``rst_n`` three ``clk`` edges late) is asserted and on the edge that releases it, so that the lane's flags are cleared.
 
 Port budgets
 ~~~~~~~~~~~~

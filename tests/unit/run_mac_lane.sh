@@ -8,13 +8,26 @@ clock_gate=${CLOCK_GATE:-$root/rtl/sse_clock_gate.sv}
 build_dir=${BUILD_DIR:-$root/build/mac/sim}
 seeds=${*:-1 2 3}
 
-mkdir -p "$build_dir"
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module sse_mac_lane_tb -Mdir "$build_dir" -o sse_mac_lane_tb \
-  "$root/tests/unit/icg_model.sv" "$clock_gate" \
-  "$rtl_dir/sse_mac_lane.sv" "$rtl_dir/sse_round_sat.sv" \
-  "$root/tests/unit/sse_mac_lane_tb.sv" > "$build_dir/build.log" 2>&1 \
-  || { cat "$build_dir/build.log"; echo "build failed"; exit 1; }
+build() {
+  local gate=$1
+  local dir=$2
+  mkdir -p "$dir"
+  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module sse_mac_lane_tb -Mdir "$dir" -o sse_mac_lane_tb \
+    "$root/tests/unit/icg_model.sv" "$gate" \
+    "$rtl_dir/sse_mac_lane.sv" "$rtl_dir/sse_round_sat.sv" \
+    "$root/tests/unit/sse_mac_lane_tb.sv" > "$dir/build.log" 2>&1 \
+    || { cat "$dir/build.log"; echo "build failed"; return 1; }
+}
+
+# The open gate is built beside the real one to keep the unit check short.
+open_dir="$build_dir/open_gate"
+build "$root/tests/cases/mutants/sse_clock_gate_open.sv" "$open_dir" &
+open_build=$!
+if ! build "$clock_gate" "$build_dir"; then
+  wait "$open_build" || true
+  exit 1
+fi
 
 status=0
 for seed in $seeds; do
@@ -25,9 +38,33 @@ for seed in $seeds; do
   fi
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 || true)
   grep '^FAIL' "$log" | head -n 20 || true
+  grep '^lane clock:' "$log" || true
   echo "${summary:-no summary line}"
   if [[ ! "$summary" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
     status=1
   fi
 done
+
+# open clock gate
+# The bench must fail on a gate with its test enable tied high, and by the
+# lane clock check, because the core's ports show nothing of this fault.
+open_log="$open_dir/seed_1.log"
+idle_fail='^FAIL at edge [0-9]+: lane clock pulsed [0-9]+ times in'
+echo "open clock gate, seed 1"
+caught=0
+if wait "$open_build"; then
+  "$open_dir/sse_mac_lane_tb" +seed=1 +verilator+quiet > "$open_log" 2>&1 && open_status=0 || open_status=$?
+  grep -E "$idle_fail" "$open_log" | head -n 3 || true
+  grep '^lane clock:' "$open_log" || true
+  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$open_log" | tail -n 1 || echo "no summary line"
+  if [[ $open_status -ne 0 ]] && grep -qE "$idle_fail" "$open_log"; then
+    caught=1
+  fi
+fi
+if [[ $caught -eq 1 ]]; then
+  echo "open clock gate caught"
+else
+  echo "open clock gate not caught"
+  status=1
+fi
 exit $status

@@ -290,6 +290,11 @@ module sse_mac_lane_tb;
     add_gap(PAUSE, 4);
     add_gap(IDLE, 2);
     add_single(HALF, 1, 1'b1, 1);
+
+    // lane held between steps
+    add_gap(IDLE, 5);
+    add_gap(PAUSE, 16);
+    add_uniform_row(4, -3, OPERAND_MAX, 1'b1, -2);
   endtask
 
   task automatic build_random();
@@ -299,7 +304,7 @@ module sse_mac_lane_tb;
         0: add_gap(IDLE, $urandom_range(3, 1));
         1: begin
           add_gap(IDLE, 5);
-          add_gap(PAUSE, $urandom_range(3, 1));
+          add_gap(PAUSE, $urandom_range(12, 1));
         end
         2: if (r % 5 == 0) begin
           add_gap(RESET, $urandom_range(2, 1));
@@ -375,6 +380,68 @@ module sse_mac_lane_tb;
     end
   end
 
+  // lane clock gate
+  // The gated clock has no port, so the bench follows it by its hierarchical
+  // name. It must pulse on every edge that the lane enable, the registered
+  // reset or scan_en opens, and on no other edge.
+  longint lane_clock_edges = 0;
+  longint lane_clock_edges_seen = 0;
+  logic   lane_clock_open;
+  int     open_edges = 0;
+  int     idle_edges = 0;
+  int     idle_pulses = 0;
+  int     idle_stretches = 0;
+  longint stretch_start = 0;
+  int     stretch_length = 0;
+  int     stretch_pulses = 0;
+
+  always @(posedge dut.lane_clk) begin
+    lane_clock_edges <= lane_clock_edges + 1;
+  end
+
+  // lane_rst_n is sampled before this edge updates it, as the gate's latch saw it.
+  always @(posedge clk) begin
+    lane_clock_open <= active || scan_en || !lane_rst_n;
+  end
+
+  function automatic void end_idle_stretch();
+    if (stretch_length == 0) begin
+      return;
+    end
+    if (stretch_pulses != 0) begin
+      fail($sformatf("lane clock pulsed %0d times in %0d idle cycles from edge %0d",
+                     stretch_pulses, stretch_length, stretch_start));
+    end
+    idle_stretches++;
+    stretch_length = 0;
+    stretch_pulses = 0;
+  endfunction
+
+  function automatic void check_lane_clock();
+    int pulses;
+    pulses = int'(lane_clock_edges - lane_clock_edges_seen);
+    lane_clock_edges_seen = lane_clock_edges;
+    if (!checking) begin
+      return;
+    end
+
+    if (lane_clock_open) begin
+      end_idle_stretch();
+      open_edges++;
+      if (pulses != 1) begin
+        fail($sformatf("lane clock pulsed %0d times on an open edge", pulses));
+      end
+    end else begin
+      if (stretch_length == 0) begin
+        stretch_start = edge_count;
+      end
+      stretch_length++;
+      stretch_pulses += pulses;
+      idle_edges++;
+      idle_pulses += pulses;
+    end
+  endfunction
+
   task automatic drive(cycle_t c);
     rst_n     <= plan.size() > 0 ? plan[0].kind != RESET : 1'b1;
     active    <= c.active;
@@ -412,6 +479,7 @@ module sse_mac_lane_tb;
     while (plan.size() > 0) begin
       cycle_t c;
       @(negedge clk);
+      check_lane_clock();
       if (checking) begin
         check_outputs();
       end
@@ -442,6 +510,13 @@ module sse_mac_lane_tb;
     if (passed != rows_planned) begin
       fail($sformatf("%0d results checked against %0d rows", passed, rows_planned));
     end
+
+    end_idle_stretch();
+    if (idle_stretches == 0 || open_edges == 0) begin
+      fail("lane clock check saw no idle stretch or no open edge");
+    end
+    $display("lane clock: %0d open edges, %0d idle edges in %0d stretches, %0d idle pulses",
+             open_edges, idle_edges, idle_stretches, idle_pulses);
     running = 1'b0;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
