@@ -48,12 +48,14 @@ The testbench ``tb/sse_core_tb.sv`` was written from the interface document, apa
      - short
      - Both resets from a random start state, and ``rst_n`` asserted in each ``clk`` cycle of an SRAM write's handshake
 
-All eleven runs take about 3 s of simulation together in Verilator. Coverage is 100% of lines and branches. Of the mutants that ``signoff`` draws, 30 of 30 over all modules and 19 of 20 in control logic are caught.
+All eleven runs take about 4 s of simulation together in Verilator. In the mutation run of the closure pass (``signoff --only lock,design,bench,coverage,mutants``), coverage was 100% of lines (476 of 476) and of branches (177 of 177). The benches caught 29 of 30 of the mutants drawn over all modules and 20 of 20 in control logic, and one more mutant was proved equivalent and replaced in the draw.
 
 Known gaps
 ----------
 
-The survivor is a lane's clock gate with its test enable stuck at 1, so the gate is always open. The lane then loads its registers while idle, but its stage flags load 0 and its accumulator is reloaded at the start of every row, so no port shows a difference. Only power does, and no test of the ports can catch it.
+The survivor is a lane's clock gate with its test enable stuck at 1, so the gate is always open. The lane then loads its registers while idle, but its stage flags load 0 and its accumulator is reloaded at the start of every row, so no port shows a difference. Only power does. Sign-off's testbench drives the ports alone, because sign-off rejects a bench that reaches inside the design by a hierarchical name or a ``bind``, and it simulates the mutants on the design flattened into one module. The mutant therefore stays a survivor of sign-off's draw.
+
+The better test for it is in the MAC lane unit bench (``tests/unit/sse_mac_lane_tb.sv``, run by ``make unit-check``). From the specification's rule for when a lane's clock runs, the bench counts the pulses of the lane's gated clock on every edge where the gate should be open and over every idle stretch, and pauses of 1 to 16 cycles are placed between rows and steps so that there are idle stretches to see. ``tests/unit/run_mac_lane.sh`` then runs the bench once more with ``tests/cases/mutants/sse_clock_gate_open.sv``, a gate whose test enable is tied high, and fails unless that run fails with the idle-pulse message. In the closure pass seed 1 saw 172 idle stretches with no pulse on the real gate, and 1,076 idle pulses with the open gate. The bench never raises ``scan_en``, so the test-enable term of the rule is not exercised there.
 
 The case format carries no reads or expected errors, so the testbench checks the refusals, the staging rule and the reset outcomes itself, from the interface document. Verilator runs in two states, so the bench's checks for X are not seen to fail there. The four-state reset check (``scripts/four_state.sh``, Icarus) covers the outputs after reset instead. With ``+verilator+rand+reset+2`` an assertion of the sequencer fires at time 0, before reset has acted. ``signoff`` does not use that option.
 
@@ -76,12 +78,10 @@ The project's own checks, each run by ``make test`` or ``make signoff``:
      - SLVT at most 32% of the standard cells
    * - ``scripts/clock_report.tcl``
      - Utilization, clock skew and insertion delay at SS and FF
-   * - ``scripts/macro_pin_spacing.py``
-     - No M4 shape of the block within 40 nm across of another M4 shape or SRAM pin (the drc rule M4.S.2), counting apart the pairs that lie wholly in the SRAM abstract; stands in while sign-off's item for that rule is open as a tool row
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin edges and layers, macro orientation, routing layers and chains of the placed design
 
-The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist; for the spacing script, a layout it builds itself with a block wire 24 nm from an SRAM pin, run by ``make test`` on every CI run), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``.
+The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``.
 
 Case files
 ----------
