@@ -9,7 +9,12 @@
 # nets stopped on pin access (DRT-1231) or did not converge.
 source [file dirname [info script]]/common.tcl
 
-read_stage $stage_dir/8_route.odb
+read_libraries
+read_db $stage_dir/8_route.odb
+set ::clock_tree_built [clock_tree_present]
+set_layer_parasitics
+set_layers
+set_dont_use $::dont_use
 set block [ord::get_db_block]
 
 # This session's wires lose the router's patches to extraction: it writes no database.
@@ -17,6 +22,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/9_eco.spef
 foreach corner [dict keys $corners] { read_spef -corner $corner $stage_dir/9_eco.spef }
+
+# The SDC is read after the SPEF, because at_mean_arrival picks the port budgets' reference
+# register from the clock arrivals that it sees then. Picked before extraction, that register
+# lay 4 to 6 ps off the extracted mean, and port inputs read 5.4 ps more hold at FF than at
+# sign-off.
+read_constraints
 report_stage 9_eco_before
 
 set ::eco_masters [dict create]

@@ -5,11 +5,12 @@
 # change flavour: to SLVT for setup and slew, one flavour slower for hold while setup keeps
 # its margin.
 #
-# The hold margin is raised from the setup file's 4 ps to 8 ps. On the fourth routed block this
-# extraction read +5.3 ps of hold at FF, and sign-off -0.15 ps on one stream input
-# (src_data[63] to u_source_buffer.committed). The gap lies on a port path, whose budget
-# counts from a register at the mean clock arrival; its cause was not traced further.
-set eco_hold_margin_ps 8
+# The margins cover what is left between this extraction and sign-off, at most 0.5 ps at any
+# endpoint at SS or FF in the closure pass's correlation. It comes from the port budgets, which
+# here count from one reference register for both corners, while sign-off picks the register
+# nearest the mean at each corner.
+set eco_setup_margin_ps 2
+set eco_hold_margin_ps 2
 eco_slew_swaps
 eco_setup_swaps $eco_setup_margin_ps 4
 eco_hold_swaps $eco_hold_margin_ps $eco_setup_margin_ps 4

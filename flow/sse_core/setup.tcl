@@ -94,6 +94,3 @@ set hold_margin_ps 20
 # Liberty limits free: the second routed block had 162 pins over the slew limit behind a buffer
 # that placement had sized for shorter wires.
 set slew_margin_pct 20
-# The ECO on the routed database aims at these slacks on the flow's own extraction.
-set eco_setup_margin_ps 8
-set eco_hold_margin_ps 4
