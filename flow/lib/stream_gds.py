@@ -37,5 +37,20 @@ if sram is None or not sram.is_empty():
 top = [cell for cell in layout.top_cells() if cell.name == os.environ.get("DESIGN", "sse_core")]
 if len(top) != 1:
     sys.exit("no single top cell")
+
+# The DEF reader puts the block's pins on the pin datatype alone, which the kit's deck does not
+# read as metal, and the routed wire covers only the inner end of each pin. The pins are drawn
+# as metal too, so that a chip wire that meets a pin anywhere connects.
+drawn = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    metal = layout.layer(info.layer, 0)
+    shapes = top[0].shapes(index)
+    top[0].shapes(metal).insert(shapes)
+    drawn += shapes.size()
+if not drawn:
+    sys.exit("no pin shapes in the top cell")
 layout.write(gds_file)
 print(f"wrote {gds_file}: {layout.cells()} cells")
