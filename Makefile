@@ -161,3 +161,28 @@ views: $(BUILD)/10_final.gds
 	VIEW_CORNER=slow $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(BUILD)/logs/11_views_slow.log
 	VIEW_CORNER=fast $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(BUILD)/logs/11_views_fast.log
 	cp $(BUILD)/10_final.gds $(BUILD)/views/$(DESIGN).gds
+	scripts/views/copy_reports.sh $(SIGNOFF_RUN) $(BUILD)/views/reports
+
+# Hand-off views read back against the final database and the sign-off run. Every comparison
+# runs, and the target fails at the end if any of them failed.
+VIEW_DIR    ?= $(BUILD)/views
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+VIEW_CHECKS ?= $(BUILD)/view_checks
+
+.PHONY: view-checks view-checks-self-test
+
+view-checks:
+	failed=""; \
+	openroad -python -no_splash -exit scripts/views/check_lef.py --design $(DESIGN) --lef $(VIEW_DIR)/$(DESIGN).lef --db $(BUILD)/10_final.odb || failed="$$failed lef"; \
+	$(PYTHON_EXE) scripts/views/check_gds.py --design $(DESIGN) --gds $(VIEW_DIR)/$(DESIGN).gds --lef $(VIEW_DIR)/$(DESIGN).lef --db $(BUILD)/10_final.odb || failed="$$failed gds"; \
+	python3 scripts/views/check_timing.py --design $(DESIGN) --views $(VIEW_DIR) --signoff $(SIGNOFF_RUN) --out $(VIEW_CHECKS) --jobs 2 || failed="$$failed timing"; \
+	python3 scripts/views/check_liberty.py --design $(DESIGN) --views $(VIEW_DIR) --out $(VIEW_CHECKS) --jobs 2 || failed="$$failed liberty"; \
+	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi
+
+# Each view check must pass the views as written and fail a spoiled copy.
+view-checks-self-test:
+	openroad -python -no_splash -exit scripts/views/check_lef.py --self-test --design $(DESIGN) --lef $(VIEW_DIR)/$(DESIGN).lef --db $(BUILD)/10_final.odb
+	$(PYTHON_EXE) scripts/views/check_gds.py --self-test --design $(DESIGN) --gds $(VIEW_DIR)/$(DESIGN).gds --lef $(VIEW_DIR)/$(DESIGN).lef --db $(BUILD)/10_final.odb
+	python3 scripts/views/check_timing.py --self-test --design $(DESIGN) --views $(VIEW_DIR) --signoff $(SIGNOFF_RUN) --out $(VIEW_CHECKS)
+	python3 scripts/views/check_liberty.py --self-test --design $(DESIGN) --views $(VIEW_DIR) --out $(VIEW_CHECKS)
+	scripts/views/copy_reports.sh --self-test

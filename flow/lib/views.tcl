@@ -6,6 +6,11 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $stage_dir/views
 file mkdir $view_dir
+
+# The timing model must not count the SDC's input drivers into its arcs, and OpenSTA keeps a
+# driving cell over a later set_drive, so this session reads the SDC without them.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
 read_stage $stage_dir/10_final.odb [list $corner]
 
 if {$corner eq [lindex [dict keys $corners] 0]} {
@@ -22,7 +27,4 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/${design}_$corner.spef
 read_spef $view_dir/${design}_$corner.spef
 
-# The timing model is written without the ports' driving cells, which it would otherwise count
-# into every arc.
-foreach port [all_inputs] { set_drive 0 $port }
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib

@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+"""Named arcs of the block's Liberty models against the block timed flat at the same corner."""
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+SESSION = os.path.join(ROOT, "scripts", "views", "model_reference.tcl")
+VIEW_CORNERS = {"SS": "slow", "FF": "fast"}
+
+# arc, port pattern, clock
+NAMED_ARCS = [
+    ("setup", r"step_gate\[\d+\]", "clk"), ("hold", r"step_gate\[\d+\]", "clk"),
+    ("setup", r"step_strobe", "clk"), ("hold", r"step_strobe", "clk"),
+    ("setup", r"src_valid", "clk"), ("hold", r"src_valid", "clk"),
+    ("setup", r"psel", "pclk"), ("hold", r"psel", "pclk"),
+    ("clock_to_output", r"step_state_data\[\d+\]", "clk"),
+    ("clock_to_output", r"src_ready", "clk"),
+    ("clock_to_output", r"prdata\[\d+\]", "pclk"),
+]
+TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output": "rising_edge"}
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", default=os.environ.get("VIEWS", "build/sse_core/views"))
+    parser.add_argument("--out", default=os.environ.get("VIEW_CHECKS", "build/sse_core/view_checks"))
+    parser.add_argument("--design", default="sse_core")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(VIEW_CORNERS))
+    parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
+                        help="a model in place of the view's own for one corner")
+    parser.add_argument("--load-ff", type=float, default=5.0, help="output load, as the SDC sets it")
+    parser.add_argument("--input-driver", default="",
+                        help="time the flat block with this driving cell on every input")
+    parser.add_argument("--tolerance-ps", type=float, default=2.0)
+    parser.add_argument("--tolerance-pct", type=float, default=2.0)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout-s", type=float, default=1200)
+    parser.add_argument("--self-test", action="store_true",
+                        help="a model of the reference values must pass and one with a setup 5 ps off fail")
+    return parser.parse_args()
+
+
+# Liberty reader
+
+TOKEN = re.compile(r'\s*(?:(/\*.*?\*/)|("(?:[^"\\]|\\.)*")|([{}();:,])|(\\\n)|([^\s{}();:,"]+))', re.S)
+
+
+def tokens(text):
+    position = 0
+    while True:
+        match = TOKEN.match(text, position)
+        if not match or match.end() == position:
+            if text[position:].strip():
+                raise ValueError(f"cannot read Liberty at offset {position}: {text[position:position + 40]!r}")
+            return
+        position = match.end()
+        comment, quoted, mark, _, word = match.groups()
+        if comment:
+            continue
+        if quoted is not None:
+            yield ("word", quoted[1:-1])
+        elif mark:
+            yield ("mark", mark)
+        elif word:
+            yield ("word", word)
+
+
+class Group:
+    def __init__(self, kind, names):
+        self.kind = kind
+        self.names = names
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind, name=None):
+        return [group for group in self.groups if group.kind == kind and (name is None or name in group.names)]
+
+
+def parse_liberty(path):
+    stream = list(tokens(open(path).read()))
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(stream):
+            raise ValueError(f"{path}: unexpected end")
+        token = stream[position]
+        if expected and token != ("mark", expected):
+            raise ValueError(f"{path}: expected {expected!r}, found {token[1]!r} at token {position}")
+        position += 1
+        return token
+
+    def values_until_close():
+        values = []
+        while stream[position] != ("mark", ")"):
+            token = take()
+            if token != ("mark", ","):
+                values.append(token[1])
+        take(")")
+        return values
+
+    def statement(parent):
+        name = take()
+        if name[0] != "word":
+            raise ValueError(f"{path}: expected a name, found {name[1]!r} at token {position}")
+        mark = take()
+        if mark == ("mark", ":"):
+            value = []
+            while stream[position] != ("mark", ";"):
+                value.append(take()[1])
+            take(";")
+            parent.attributes[name[1]] = " ".join(value)
+        elif mark == ("mark", "("):
+            arguments = values_until_close()
+            if stream[position] == ("mark", "{"):
+                take("{")
+                group = Group(name[1], arguments)
+                while stream[position] != ("mark", "}"):
+                    statement(group)
+                take("}")
+                parent.groups.append(group)
+            else:
+                take(";")
+                parent.attributes[name[1]] = arguments
+        else:
+            raise ValueError(f"{path}: unexpected {mark[1]!r} after {name[1]!r}")
+
+    top = Group("file", [])
+    while position < len(stream):
+        statement(top)
+    libraries = top.find("library")
+    if len(libraries) != 1:
+        raise ValueError(f"{path}: expected one library group, found {len(libraries)}")
+    return libraries[0]
+
+
+def numbers(values):
+    return [float(item) for value in values for item in value.replace(",", " ").split()]
+
+
+def model_arcs(library, design):
+    """{(arc, port, clock, edge): value in ps}, with clock to output as a table over load."""
+    cells = library.find("cell", design)
+    if len(cells) != 1:
+        raise ValueError(f"no cell {design} in the model")
+    unit = library.attributes.get("time_unit", "")
+    if unit.replace('"', "") != "1ps":
+        raise ValueError(f"model time unit is {unit}, expected 1ps")
+    pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
+    arcs = {}
+    for pin in pins:
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type")
+            clock = timing.attributes.get("related_pin")
+            for arc, wanted in TIMING_TYPES.items():
+                if kind != wanted:
+                    continue
+                if arc == "clock_to_output":
+                    for edge in ("rise", "fall"):
+                        table = timing.find(f"cell_{edge}")
+                        if table:
+                            loads = numbers(table[0].attributes["index_1"])
+                            delays = numbers(table[0].attributes["values"])
+                            if len(loads) != len(delays):
+                                raise ValueError(f"{pin.names[0]}: cell_{edge} table and index differ in size")
+                            arcs[arc, pin.names[0], clock, edge] = (loads, delays)
+                else:
+                    for edge in ("rise", "fall"):
+                        table = timing.find(f"{edge}_constraint")
+                        if table:
+                            value = numbers(table[0].attributes["values"])
+                            if len(value) != 1:
+                                raise ValueError(f"{pin.names[0]}: {arc} {edge} is not a scalar")
+                            arcs[arc, pin.names[0], clock, edge] = value[0]
+    return arcs
+
+
+def at_load(table, load):
+    loads, delays = table
+    for index in range(len(loads) - 1):
+        if load <= loads[index + 1] or index == len(loads) - 2:
+            share = (load - loads[index]) / (loads[index + 1] - loads[index])
+            return delays[index] + share * (delays[index + 1] - delays[index])
+    return delays[0]
+
+
+def reference(corner, options):
+    out = os.path.join(options.out, "liberty", corner)
+    os.makedirs(out, exist_ok=True)
+    table = os.path.join(out, "reference.tsv")
+    log = os.path.join(out, "session.log")
+    if os.path.exists(table):
+        os.remove(table)
+    env = dict(os.environ)
+    env.update(VIEW_NETLIST=os.path.join(options.views, f"{options.design}.v"),
+               VIEW_SPEF=os.path.join(options.views, f"{options.design}_{VIEW_CORNERS[corner]}.spef"),
+               VIEW_CORNER=corner, REFERENCE_OUT=table, OUTPUT_LOAD_FF=str(options.load_ff),
+               INPUT_DRIVER=options.input_driver)
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", SESSION]
+    start = time.time()
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=options.timeout_s).returncode
+    except subprocess.TimeoutExpired:
+        raise RuntimeError(f"timed out after {options.timeout_s:.0f} s, see {log}")
+    text = open(log).read()
+    if status != 0 or "DONE" not in text.splitlines() or not os.path.exists(table):
+        errors = [line for line in text.splitlines() if line.startswith(("ERROR", "[ERROR", "Error"))]
+        raise RuntimeError(f"reference session failed (exit {status}) {' '.join(errors[:3])}, see {log}")
+    values = {}
+    for line in open(table):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5:
+            raise RuntimeError(f"{table}: cannot read {line!r}")
+        arc, port, clock, edge, value = fields
+        values[arc, port, clock, edge] = float(value)
+    return values, time.time() - start
+
+
+def compare(corner, flat, model, options):
+    """One row per arc group with its worst bit and largest gap, and the failures."""
+    rows = []
+    failures = []
+    for arc, pattern, clock in NAMED_ARCS:
+        keys = sorted(key for key in flat if key[0] == arc and key[2] == clock and re.fullmatch(pattern, key[1]))
+        if not keys:
+            failures.append(f"{corner}: the reference has no {arc} arc of {pattern}")
+            continue
+        worst_model = worst_flat = None
+        largest = (0.0, "", 0.0)
+        for key in keys:
+            if key not in model:
+                failures.append(f"{corner}: the model has no {arc} arc of {key[1]} ({key[3]}) at {clock}")
+                continue
+            value = model[key] if arc != "clock_to_output" else at_load(model[key], options.load_ff)
+            worst_model = value if worst_model is None else max(worst_model, value)
+            worst_flat = flat[key] if worst_flat is None else max(worst_flat, flat[key])
+            gap = value - flat[key]
+            if abs(gap) >= abs(largest[0]):
+                largest = (gap, f"{key[1]} {key[3]}", flat[key])
+        if worst_model is None:
+            continue
+        gap, where, base = largest
+        allowed = max(options.tolerance_ps, options.tolerance_pct / 100 * abs(base))
+        name = re.sub(r"\\\[\\d\+\\\]", "[*]", pattern)
+        verdict = "ok" if abs(gap) <= allowed else "GAP"
+        rows.append((corner, arc, name, clock, worst_model, worst_flat, gap, where, verdict))
+        if verdict != "ok":
+            failures.append(f"{corner} {arc} {name}: model {gap:+.1f} ps from the flat block at {where}")
+    return rows, failures
+
+
+def write_model(path, flat, design, shifted=None):
+    """A Liberty model that holds the reference values, one of them moved by 5 ps."""
+    pins = {}
+    for key, value in sorted(flat.items()):
+        pins.setdefault(key[1], []).append((key, value + (5.0 if key == shifted else 0.0)))
+    lines = ["library (self_test) {", '  time_unit : "1ps";', f"  cell ({design}) {{"]
+    for port, arcs in pins.items():
+        output = arcs[0][0][0] == "clock_to_output"
+        lines.append(f'    pin("{port}") {{')
+        lines.append(f"      direction : {'output' if output else 'input'};")
+        for arc in ("setup", "hold", "clock_to_output"):
+            edges = {key[3]: value for key, value in arcs if key[0] == arc}
+            if not edges:
+                continue
+            lines += ["      timing() {", f'        related_pin : "{arcs[0][0][2]}";',
+                      f"        timing_type : {TIMING_TYPES[arc]};"]
+            for edge, value in edges.items():
+                if arc == "clock_to_output":
+                    lines.append(f'        cell_{edge}(load) {{ index_1("1.0, 10.0"); values("{value:.3f}, {value:.3f}"); }}')
+                else:
+                    lines.append(f'        {edge}_constraint(scalar) {{ values("{value:.3f}"); }}')
+            lines.append("      }")
+        lines.append("    }")
+    lines += ["  }", "}"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def show(rows, options):
+    print(f"{'corner':6} {'arc':16} {'ports':20} {'clock':5} {'model ps':>9} {'flat ps':>9} {'gap ps':>8}  worst gap at")
+    for corner, arc, name, clock, worst_model, worst_flat, gap, where, verdict in rows:
+        print(f"{corner:6} {arc:16} {name:20} {clock:5} {worst_model:9.1f} {worst_flat:9.1f} {gap:+8.1f}  {where} {verdict}")
+    print(f"note: worst over bits and edges, clock to output at {options.load_ff:g} fF, "
+          f"a gap is allowed up to {options.tolerance_ps:g} ps or {options.tolerance_pct:g}% of the flat value")
+
+
+def main():
+    options = arguments()
+    options.views = os.path.abspath(options.views)
+    options.out = os.path.abspath(options.out)
+    replaced = dict(item.split("=", 1) for item in options.lib)
+    corners = options.corners[:1] if options.self_test else options.corners
+    failures = []
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        jobs = {corner: pool.submit(reference, corner, options) for corner in corners}
+
+    if options.self_test:
+        corner = corners[0]
+        try:
+            flat, seconds = jobs[corner].result()
+        except RuntimeError as error:
+            print(error)
+            print("FAIL")
+            return 1
+        shifted = next(key for key in sorted(flat) if key[:2] == ("setup", "step_strobe"))
+        results = {}
+        for case, moved in (("good", None), ("bad", shifted)):
+            path = os.path.join(options.out, "liberty", corner, f"self_test_{case}.lib")
+            write_model(path, flat, options.design, moved)
+            results[case] = compare(corner, flat, model_arcs(parse_liberty(path), options.design), options)
+            for failure in results[case][1]:
+                print(f"found in the {case} model: {failure}")
+        caught = [failure for failure in results["bad"][1] if "setup step_strobe" in failure]
+        passed = not results["good"][1] and len(caught) == len(results["bad"][1]) == 1
+        print(f"self-test: a model of the reference values {'passes' if not results['good'][1] else 'fails'}, "
+              f"step_strobe setup 5 ps off is {'reported' if caught else 'missed'}")
+        print("PASS" if passed else "FAIL")
+        return 0 if passed else 1
+
+    rows = []
+    for corner in corners:
+        lib = replaced.get(corner, os.path.join(options.views, f"{options.design}_{VIEW_CORNERS[corner]}.lib"))
+        try:
+            flat, seconds = jobs[corner].result()
+            print(f"note: {corner} reference session took {seconds:.0f} s")
+            library = parse_liberty(lib)
+            model = model_arcs(library, options.design)
+        except (OSError, ValueError, KeyError, RuntimeError) as error:
+            failures.append(f"{corner}: {error}")
+            continue
+        print(f"note: {os.path.basename(lib)}: nom_voltage {library.attributes.get('nom_voltage')}, "
+              f"nom_temperature {library.attributes.get('nom_temperature')}")
+        corner_rows, corner_failures = compare(corner, flat, model, options)
+        rows += corner_rows
+        failures += corner_failures
+
+    show(rows, options)
+    for corner, arc, name, clock, worst_model, worst_flat, gap, where, verdict in rows:
+        print(f"FIGURE liberty_gap_{corner}_{arc}_{name.split('[')[0]}_ps {gap:.1f}")
+    for failure in failures:
+        print(failure)
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
