@@ -1,21 +1,109 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification.
+This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Figures come from the whole sign-off run of the closure pass, on commit c6ec501, which ended in SIGNOFF PASS. The runs record "Closure pass" holds that run and the release run.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final block into ``build/sse_core/views/``: the GDS, an abstract LEF, the netlist, the SDC of both modes, and a Liberty timing model and SPEF for the slow and the fast corner. Each timing model is written in a session with only its own corner loaded, and without the ports' driving cells, which the model would otherwise count into every arc. The SRAMs have only a typical Liberty view, so every figure that involves them is an estimate, and the block's own timing carries a 10% derate on them.
+``make views`` writes the hand-off views of the final block into ``build/sse_core/views/``, and ``make view-checks`` reads them back against the final database and the sign-off run.
 
-The block's supply pins are ``VDD`` and ``VSS`` on M9. M8 and M9 are kept free of signals, and signals use M2 to M7, so the chip can run its own M8 and M9 grid over the block and join it through the pins. The static IR drop inside the block is budgeted at 2% of the supply for each rail, with 3 mW counted for each SRAM. The chip's own drop comes on top of that, so the chip must hold its part to what its budget leaves.
+.. list-table::
+   :header-rows: 1
 
-Clock and port timing
----------------------
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``sse_core.gds``
+     - The four SRAM instances point to an empty ``fakeram7_2048x39`` cell, which the chip fills with the memory's own layout. Pin shapes are drawn on their metal as well as on the pin datatype, with a label on each.
+   * - Abstract
+     - ``sse_core.lef``
+     - 194.4 x 199.53 um, obstructions on M1 to M9 over the whole block, supply pins on M9
+   * - Netlist
+     - ``sse_core.v``
+     - The routed netlist, scan chains included
+   * - Constraints
+     - ``sse_core_func.sdc``, ``sse_core_shift.sdc``
+     - The block's own modes, in ps and fF
+   * - Timing models
+     - ``sse_core_slow.lib``, ``sse_core_fast.lib``
+     - SS (0.63 V, 100 C) and FF, each written in a session with only its own corner loaded and without the SDC's input drivers
+   * - Parasitics
+     - ``sse_core_slow.spef``, ``sse_core_fast.spef``
+     - Extracted from the final layout with the platform's rules
+   * - Reports
+     - ``reports/``
+     - Sign-off's ``report.json``, the setup and hold reports of each mode and corner, the drc markers and the IR logs, copied from the run
 
-The step interface comes from the timing unit on the far side of the die, which uses 578 ps of the 889 ps period in each direction. The block's budgets count from the mean arrival of ``clk`` at its registers, not from the ``clk`` pin. The chip's clock tree must therefore deliver the block's mean register arrival in step with the timing unit's clock, which means that the chip tree balances to the block's insertion delay as given by its timing model. The port registers lie within 33.2 ps of that mean at SS in the whole sign-off run of commit 313f6db (the bar is 44.5 ps, 5% of the period), and every port path meets its budget there. The mean ``clk`` arrival at the registers is 310.6 ps at SS and 179.5 ps at FF, that of ``pclk`` 73.5 ps at SS (``scripts/clock_report.tcl`` on the same database). The source stream has 400 ps outside the block and APB 4.0 ns.
+The SRAMs have only a typical Liberty view, so every figure that involves them is an estimate. The block's own timing carries a 10% derate on them, and the chip should keep it.
 
-``pclk`` is asynchronous to ``clk``, and the block synchronizes every signal that crosses. Both resets may be driven asynchronously, because each is synchronized in its own domain, but each clock must run while its reset is low, for at least the minimum length in the interface document.
+Pins and supplies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Interface
+   * - West
+     - M4 (59), M6 (58)
+     - 117
+     - Step interface
+   * - East
+     - M4 (33), M6 (33)
+     - 66
+     - Source stream
+   * - North
+     - M5 (53), M7 (52)
+     - 105
+     - APB, clocks, resets and scan
+
+``VDD`` and ``VSS`` are 18 pin shapes each on M9. M8 and M9 hold no signal, and signals use M2 to M7, so the chip can run its own M8 and M9 grid over the block and join it through the pins.
+
+Clocks and port timing
+----------------------
+
+The block's port budgets count from the mean arrival of each clock at its registers, not from the clock pin. The chip's tree must therefore deliver the block's mean register arrival in step with the registers on the far side of each interface, that is, it must balance to the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mean insertion delay, SS
+     - TT
+     - FF
+   * - ``clk``
+     - 889 ps
+     - 287.1 ps
+     - 214.4 ps
+     - 173.7 ps
+   * - ``pclk``
+     - 10 ns
+     - 67.0 ps
+     - 50.6 ps
+     - 41.6 ps
+
+The registers on port paths lie within 33.2 ps of the mean arrival at every corner (the bar is 44.5 ps, 5% of the period), and every port path meets its budget. Over all 7,033 ``clk`` registers the latency spreads from 278.8 to 346.0 ps at SS (``scripts/clock_report.tcl``, which reads late arrivals with the SDC's derates, so its mean of 310.6 ps is later than sign-off's, which lies midway between early and late). The step interface has 578 ps of the period outside the block in each direction, the source stream 400 ps and APB 4.0 ns.
+
+Each timing model was compared with the block timed flat at the same corner for the arcs of ``step_gate``, ``step_strobe``, ``src_valid``, ``psel``, ``step_state_data``, ``src_ready`` and ``prdata``, and agrees within 2 ps or 2%. ``write_timing_model`` writes only the maximum clock-to-output, so the chip's hold check on those outputs is optimistic by the spread between the minimum and maximum paths. The outputs leave registers next to their pins through an output buffer, which keeps that spread small, but the chip should keep some hold margin on them.
+
+``pclk`` is asynchronous to ``clk``, and the block synchronizes every signal that crosses.
+
+Power and IR drop
+-----------------
+
+On the sustained workload (64 steps back to back, ``clk`` at 889 ps, ``pclk`` at 10 ns, TT) the block draws 45.9 mW. Of that, 24.7 mW is in the four SRAMs, an estimate from their typical Liberty view plus the 3 mW that the specification counts for each. Leakage is 0.58 mW at TT. Power was not run at SS or FF.
+
+The specification gives the block 2% of the supply for static IR drop on each rail, measured from its M9 pins. The block uses 0.94% on ``VDD`` and 0.84% on ``VSS``. The drops of the chip's grid and the block's add, so the chip's own grid must stay within what its total budget leaves after the block's 2%.
+
+Reset
+-----
+
+Both resets may be driven asynchronously, because each is synchronized in its own domain, but each clock must run while its reset is low. ``rst_n`` must stay low for at least 8 ``pclk`` cycles (80 ns) and 64 ``clk`` cycles, and ``presetn`` for at least 4 ``pclk`` cycles (40 ns). No order between them is required. After ``rst_n`` rises, APB transfers that start within 2 ``pclk`` edges end with ``pslverr``, and those that start 4 ``pclk`` cycles later or more are served. The interface document gives the full behaviour.
 
 Loading and running
 -------------------
@@ -27,4 +115,35 @@ Each step takes 141 cycles from strobe to last beat, so the timing unit may stro
 Test
 ----
 
-Scan shift runs at 100 MHz on both clocks with ``scan_en`` high. The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain 4 shifts on ``pclk`` and the other seven on ``clk``. The clock gates pass the clock while ``scan_en`` is high. Because ASAP7's scan flip-flop has only an inverted output, a chain inverts its data at every flip-flop, so the pattern seen at ``scan_out[n]`` is inverted once for every flip-flop of the chain. The chains' lengths are printed by ``scripts/scan_shift.sh``.
+Scan shift runs at 100 MHz on both clocks with ``scan_en`` high. The clock gates pass the clock while ``scan_en`` is high. ASAP7's scan flip-flop has only an inverted output, so a chain inverts its data at every flip-flop, and a pattern arrives at ``scan_out[n]`` inverted if the chain has an odd number of flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Output inverted
+   * - 0, 2, 3, 5, 7
+     - ``clk``
+     - 1,005 each
+     - yes
+   * - 1, 6
+     - ``clk``
+     - 1,004 each
+     - no
+   * - 4
+     - ``pclk``
+     - 90
+     - no
+
+A full load takes 1,005 shift cycles. ``scripts/scan_shift.sh`` shifts a pattern through every chain of the final netlist and checks the lengths above.
+
+Open items
+----------
+
+The chip team should know of these, each of which is also in the runs record:
+
+- The SRAM views are typical only. Setup and hold of paths into and out of the SRAMs at SS and FF are estimates.
+- The timing models give no minimum clock-to-output, as noted above.
+- Many of the block's hold buffers (8,296 in all) serve the flow's 20 ps hold margin rather than a miss at sign-off. They cost area and power, not timing.

@@ -96,3 +96,23 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, 4 deck (SRAM abstract)
      - 7,158
      - Third and fourth full passes
+   * - Restream of the fourth pass's database, SRAM cell empty (drc, lvs only)
+     - 41ade5c
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 router, 0 deck
+     - 7,158
+     - Closure pass
+   * - Closure pass: ECO after extraction, margins 2 ps, pins drawn
+     - c6ec501
+     - sign-off, PASS
+     - +19.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,158
+     - Closure pass

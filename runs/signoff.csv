@@ -7,10 +7,10 @@ sse_core,core_area_um2,37732.3
 sse_core,die_area_um2,38788.6
 sse_core,excepted_endpoints,344
 sse_core,exceptions,14
-sse_core,hold_slack_ns,0.007991
+sse_core,hold_slack_ns,0.007801
 sse_core,max_delays_ns,0.889
 sse_core,period_ns,0.889
-sse_core,power_mw,45.8882
+sse_core,power_mw,45.8883
 sse_core,setup_slack_ns,0.01924
 sse_core,synth_cells,48358
 sse_core,timed_endpoints,29218

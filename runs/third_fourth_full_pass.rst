@@ -56,7 +56,7 @@ The whole ``signoff run --record`` on that database (commit 313f6db) ended in **
    OPEN  drc          rule/M4.S.2: 4 markers at (44.10, 91.26) ... [open: tool: ...]
    SIGNOFF OPEN sse_core (not signed off): 27 passed; open: drc
 
-The drc item is the four M4.S.2 markers of every run so far. They lie between two pins of the SRAM abstract ``fakeram7_2048x39``: a VSS or VDD strip that ends 48 nm inside its edge, and a signal pin at the edge (``wd_in[8]``, ``wd_in[11]``) 24 nm away. Sign-off draws the abstract's pins as metal, so each SRAM carries 23 such gaps, and the block cannot change them. The row in ``signoff/pending`` starts with 'tool:', and ``scripts/macro_pin_spacing.py`` stands in: the same 40 nm bar on every pair of M4 shapes with one of the block's, 0 markers on this GDS and 92 inside the SRAMs.
+The drc item is the four M4.S.2 markers of every run so far. They lie between two pins of the SRAM abstract ``fakeram7_2048x39``: a VSS or VDD strip that ends 48 nm inside its edge, and a signal pin at the edge (``wd_in[8]``, ``wd_in[11]``) 24 nm away. Sign-off draws the abstract's pins as metal, so each SRAM carries 23 such gaps, and the block cannot change them. The row in ``signoff/pending`` starts with 'tool:', and ``scripts/macro_pin_spacing.py`` stands in: the same 40 nm bar on every pair of M4 shapes with one of the block's, 0 markers on this GDS and 92 inside the SRAMs. The closure pass later found that this reading was wrong: the stream had copied the SRAM's LEF pins into its GDS cell, so sign-off did not take the SRAM as a black box, and the row was not the tool's (runs record "Closure pass").
 
 The project's own checks on the final database (``make own-checks``) all pass:
 
