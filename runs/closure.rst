@@ -240,7 +240,7 @@ Every line of the ``signoff`` and ``own-checks`` targets used to start with ``-`
 Views
 -----
 
-``make views`` on the closure build took 2.5 minutes and ``make view-checks`` 3.1 minutes. Every comparison passed:
+``make views`` on the closure build took 2.5 minutes and ``make view-checks`` 3.1 minutes. The views folder also holds copies of the run's ``report.json``, the setup and hold reports of each mode at SS, TT and FF, ``drc/violations.txt`` and the IR logs of both rails. The run folder holds no report file of its own for lvs or power, so their results reach the views only through ``report.json``. Every comparison passed:
 
 .. list-table::
    :header-rows: 1

@@ -20,14 +20,7 @@ build() {
     || { cat "$dir/build.log"; echo "build failed"; return 1; }
 }
 
-# The open gate is built beside the real one to keep the unit check short.
-open_dir="$build_dir/open_gate"
-build "$root/tests/cases/mutants/sse_clock_gate_open.sv" "$open_dir" &
-open_build=$!
-if ! build "$clock_gate" "$build_dir"; then
-  wait "$open_build" || true
-  exit 1
-fi
+build "$clock_gate" "$build_dir" || exit 1
 
 status=0
 for seed in $seeds; do
@@ -48,11 +41,14 @@ done
 # open clock gate
 # The bench must fail on a gate with its test enable tied high, and by the
 # lane clock check, because the core's ports show nothing of this fault.
+# The two builds run one after the other and in folders of their own: built side by side, one
+# nested in the other, the open gate's compile once missed its precompiled header in CI.
+open_dir="${build_dir}_open_gate"
 open_log="$open_dir/seed_1.log"
 idle_fail='^FAIL at edge [0-9]+: lane clock pulsed [0-9]+ times in'
 echo "open clock gate, seed 1"
 caught=0
-if wait "$open_build"; then
+if build "$root/tests/cases/mutants/sse_clock_gate_open.sv" "$open_dir"; then
   "$open_dir/sse_mac_lane_tb" +seed=1 +verilator+quiet > "$open_log" 2>&1 && open_status=0 || open_status=$?
   grep -E "$idle_fail" "$open_log" | head -n 3 || true
   grep '^lane clock:' "$open_log" || true
