@@ -690,6 +690,10 @@ def write_cases(folder):
     return sizes
 
 
+# Test inputs in tests/cases that are written by hand, not by this generator
+WRITTEN_BY_HAND = {"mutants", "views"}
+
+
 def listing(folder):
     found = {}
     for base, _, names in os.walk(folder):
@@ -716,6 +720,7 @@ def main():
         write_cases(scratch)
         fresh = listing(scratch)
     committed = listing(arguments.out) if os.path.isdir(arguments.out) else {}
+    committed = {name: text for name, text in committed.items() if name.split(os.sep)[0] not in WRITTEN_BY_HAND}
     differing = sorted(name for name in set(fresh) | set(committed) if fresh.get(name) != committed.get(name))
     for name in differing:
         state = "missing" if name not in committed else "not generated" if name not in fresh else "differs"
