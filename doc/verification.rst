@@ -86,7 +86,7 @@ The requirements also list flat timing across a hierarchy. The block is flat, so
 Case files
 ----------
 
-Each case is a folder ``tests/cases/NAME/`` written by ``model/gen_cases.py``. Every file holds 32-bit hexadecimal words, one a line, for ``$readmemh``.
+Each case is a folder ``tests/cases/NAME/`` written by ``model/gen_cases.py``. The folders ``tests/cases/mutants/`` (the open clock gate of the lane unit check) and ``tests/cases/views/`` (a spoiled SDC for the view checks' self-test) are written by hand, and the generator's check leaves them out. Every file holds 32-bit hexadecimal words, one a line, for ``$readmemh``.
 
 ``load.hex`` lists APB writes as pairs of lines, the address and then the data, and ends with the address ``FFFFFFFF``. It sets ``SELECT``, the table, the states and the SRAM words, each SRAM word as its low half followed by its high half. ``reload.hex``, where present, holds further blocks of writes in the same form, each ending with ``FFFFFFFF``.
 

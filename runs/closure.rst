@@ -268,3 +268,38 @@ Still open
 - The clock tree and routing stages read the SDC before their parasitics, so their port budgets count from a reference register a few ps off the mean.
 - The stage balance on the placed database stays in ``signoff/pending``.
 - The mutant of a lane's clock gate survives sign-off's draw, and the lane's unit bench catches it.
+
+Release 1.0
+-----------
+
+The release commit 043776c (tagged ``v1.0``) was cloned afresh and built with an empty build folder. Its design files are those of commit c6ec501, and the later commits changed only records and tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+     - Time
+   * - ``make signoff``
+     - rebuilt synthesis to GDS; SIGNOFF PASS, 28 checks passed, none open; every own check passed; exit 0
+     - 57 min
+   * - ``make views``
+     - every view written, reports copied; exit 0
+     - 2 min
+   * - ``make -k view-checks``
+     - LEF 0 mismatches, GDS 0 mismatches, timing gaps 0.00 ps, Liberty arcs within 0.7 ps; exit 0
+     - 3 min
+   * - ``signoff run signoff/sse_core.toml --release``
+     - SIGNOFF PASS, 28 checks passed, record 18 of 18; exit 0
+     - 11 min
+
+::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sse_core: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone lies outside the project's workspace, so sign-off found no lock to compare there and printed lock as not applicable. In the workspace, ``signoff lock`` passed on the same limits file. Of the 97 figures of the clean run's ``report.json``, 96 equal those of the closure build's run and the README, and the one that differs is the RTL simulation's run time (2.8 s against 4.9 s). The routed DEF is identical, and the GDS differs only in its time stamps. CI (``.ci/run``) on a fresh clone of the same commit with an empty HOME passed in 9.4 minutes.
+
+Two CI runs failed on the way to the release commit, and both were mended before it. On commit 0dd0d03 the lane unit check built the open clock gate beside the real one, in a folder nested in the real build's, and that compile once started without its precompiled header ("fatal error: Vsse_mac_lane_tb__pch.h.fast: No such file or directory"). The two builds now run one after the other in sibling folders. On commit d444eda the case generator's check failed on the new hand-written inputs in ``tests/cases`` ("tests/cases/mutants/sse_clock_gate_open.sv not generated"), and it now leaves those two folders out.

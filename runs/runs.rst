@@ -116,3 +116,13 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, 0 deck
      - 7,158
      - Closure pass
+   * - Release 1.0, clean checkout
+     - 043776c (v1.0)
+     - sign-off, PASS; --release PASS
+     - +19.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,158
+     - Closure pass

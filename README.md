@@ -8,7 +8,7 @@ The picture shows the routed block (die 194.4 x 199.5 um): the four SRAMs stand 
 
 ## Targets and results
 
-The block is **signed off**: the whole `signoff run --record` on commit c6ec501 ended in SIGNOFF PASS, with 28 checks passed and none open, and every project check passed on the same database (`make own-checks`). Figures come from that run, recorded in `runs/signoff.csv` and in the runs record "Closure pass", unless the last column names a project script. Timing figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
+The block is **signed off**: the whole `signoff run --record` on commit c6ec501 ended in SIGNOFF PASS, with 28 checks passed and none open, and every project check passed on the same database (`make own-checks`). Figures come from that run, recorded in `runs/signoff.csv` and in the runs record "Closure pass", unless the last column names a project script. Release 1.0 is commit 043776c, tagged `v1.0`, whose design files are those of c6ec501. From a clean checkout of it, `make signoff` gave the same figures (the routed DEF is identical), the views passed their checks, and `signoff run signoff/sse_core.toml --release` ended in SIGNOFF PASS. Timing figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,7 +37,7 @@ The block is **signed off**: the whole `signoff run --record` on commit c6ec501 
 
 ## Status
 
-The block is signed off at its targets on commit c6ec501 (SIGNOFF PASS). Nothing is open in sign-off. One project row stays in `signoff/pending`: the stage balance measured on the placed database in `make test` reads 96.0 ps against the 88.9 ps bar, with ideal clocks and placement parasitics, while the routed block, which the bar applies to, meets it. The weaknesses that remain are listed in the runs record "Closure pass" and in the integration notes. The main ones are the SRAMs' typical-only timing views, the flow's 20 ps hold margin, which leaves about nine in ten of the 8,296 hold buffers guarding no miss at sign-off, and the sign-off mutant of a lane clock gate that no port shows, which the lane's unit bench catches instead.
+The block is signed off at its targets (SIGNOFF PASS on commit c6ec501, and on the release commit 043776c with `--release`). Nothing is open in sign-off. One project row stays in `signoff/pending`: the stage balance measured on the placed database in `make test` reads 96.0 ps against the 88.9 ps bar, with ideal clocks and placement parasitics, while the routed block, which the bar applies to, meets it. The weaknesses that remain are listed in the runs record "Closure pass" and in the integration notes. The main ones are the SRAMs' typical-only timing views, the flow's 20 ps hold margin, which leaves about nine in ten of the 8,296 hold buffers guarding no miss at sign-off, and the sign-off mutant of a lane clock gate that no port shows, which the lane's unit bench catches instead.
 
 The RTL is frozen, as the runs record "Second full pass and RTL freeze" says, and the outline is fixed at 194.4 x 199.53 um (core 191.7 x 196.83 um), derived in the specification. The changes that followed the freeze, each for a report named in its commit, add copies of high-fanout lane and preload flags.
 
@@ -47,7 +47,7 @@ The test command is
 
     make test
 
-It runs the model's checks, the MAC lane's unit bench (with its open clock gate that must be caught), the four-state reset simulation, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT and scan shift checks. `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list.
+It runs the model's checks, the MAC lane's unit bench (with its open clock gate that must be caught), the four-state reset simulation, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT and scan shift checks. It took 9.4 minutes from a clean checkout with an empty HOME on this machine (15 cores). `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks, which took 57 minutes from a clean checkout. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list.
 
 The hand-off views are built and checked with
 
