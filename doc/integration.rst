@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Figures come from the whole sign-off run of the closure pass, on commit c6ec501, which ended in SIGNOFF PASS. The runs record "Closure pass" holds that run and the release run.
+This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Figures come from the clean ``make signoff`` of release 1.0 (commit 043776c, tagged ``v1.0``), which ended in SIGNOFF PASS and gave the same figures as the closure build's run on commit c6ec501. The runs record "Closure pass" holds both runs.
 
 Views
 -----
