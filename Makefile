@@ -69,7 +69,7 @@ $(BUILD)/hash/dplace: $(BUILD)/5_resize.odb $(COMMON) $(FLOW)/detail_place.tcl F
 $(BUILD)/6_dplace.odb: $(BUILD)/hash/dplace
 	$(call stage,$(FLOW)/detail_place.tcl,6_dplace)
 
-$(BUILD)/hash/cts: $(BUILD)/6_dplace.odb $(COMMON) $(FLOW)/cts.tcl flow/$(DESIGN)/clock.tcl FORCE
+$(BUILD)/hash/cts: $(BUILD)/6_dplace.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/scan_restitch.tcl $(FLOW)/clock_balance.tcl flow/$(DESIGN)/clock.tcl FORCE
 	$(content_hash)
 $(BUILD)/7_cts.odb: $(BUILD)/hash/cts
 	$(call stage,$(FLOW)/cts.tcl,7_cts)
@@ -154,6 +154,7 @@ own-checks: $(BUILD)/10_final.gds
 	scripts/own_check.sh register_fanout env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/register_fanout.tcl || failed="$$failed register_fanout"; \
 	scripts/own_check.sh vt_share env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/vt_share.tcl || failed="$$failed vt_share"; \
 	scripts/own_check.sh clock_report env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	scripts/own_check.sh hold_buffers env DB=$(BUILD)/10_final.odb SIGNOFF_POWER=$(SIGNOFF_RUN)/power/instances.tsv MAX_BUFFERS=2000 $(OPENROAD) scripts/hold_buffers.tcl || failed="$$failed hold_buffers"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Hand-off views: GDS, LEF, Liberty and SPEF by corner, netlist and SDC
@@ -186,3 +187,25 @@ view-checks-self-test:
 	python3 scripts/views/check_timing.py --self-test --design $(DESIGN) --views $(VIEW_DIR) --signoff $(SIGNOFF_RUN) --out $(VIEW_CHECKS)
 	python3 scripts/views/check_liberty.py --self-test --design $(DESIGN) --views $(VIEW_DIR) --out $(VIEW_CHECKS)
 	scripts/views/copy_reports.sh --self-test
+
+# The flow's estimates at the clock tree stage, after global routing and routed, against the
+# sign-off run, endpoint by endpoint. The tree stage's estimate is taken on the final database as
+# well as its own, so that only the parasitics differ.
+CORRELATION ?= $(BUILD)/correlation
+STAGE_TIMING = env DB=$(1) ESTIMATE=$(2) OUT=$(CORRELATION)/$(3) FLOW_THREADS=3 $(4) $(OPENROAD) scripts/correlation/stage_timing.tcl > $(CORRELATION)/$(3).log 2>&1
+
+.PHONY: correlation
+correlation: $(BUILD)/10_final.odb
+	@mkdir -p $(CORRELATION)
+	$(call STAGE_TIMING,$(BUILD)/10_final.odb,placement,tree_stage) & \
+	$(call STAGE_TIMING,$(BUILD)/7_cts.odb,placement,tree_stage_own) & \
+	$(call STAGE_TIMING,$(BUILD)/8_groute.odb,global_route,global_route) & \
+	$(call STAGE_TIMING,$(BUILD)/10_final.odb,extracted,routed,SPEF=$(BUILD)/9_eco.spef) & \
+	wait
+	for session in tree_stage tree_stage_own global_route routed; do \
+	  tail -n 1 $(CORRELATION)/$$session.log | grep -qx PASS || { echo "$$session: no closing PASS"; exit 1; }; \
+	done
+	for session in tree_stage global_route routed tree_stage_own; do \
+	  echo "== $$session"; \
+	  python3 scripts/correlation/compare.py --estimate $(CORRELATION)/$$session --signoff $(SIGNOFF_RUN) --routed $(CORRELATION)/routed || exit 1; \
+	done | tee $(CORRELATION)/table.txt

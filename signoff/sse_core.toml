@@ -38,6 +38,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
 
+# area and power recovered from release 1.0 (7,157.9 um2 of cells, 45.89 mW on the workload)
+[[goal]]
+figure = "cell_area_um2"
+max = 6700
+
+[[goal]]
+figure = "power_mw"
+max = 45.88
+
 [power]
 mode = "func"
 workload = "test=workload"

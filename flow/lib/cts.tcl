@@ -38,20 +38,25 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 40 "clock tree: $leafed registers far from their trunk driver got a leaf buffer"
+source [file dirname [info script]]/scan_restitch.tcl
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
-# Port budgets follow the tree, so the SDC is read again with the tree in place.
+# Port budgets follow the tree, so the SDC is read again with the tree in place, after the
+# parasitics, since at_mean_arrival picks its reference register from the arrivals it sees.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
 
 # Slew and capacitance first, with the tree's loads and a margin for routing, which lengthens
-# the nets that placement estimated.
+# the nets that placement estimated. Hold is repaired after global routing only.
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+
+# The register tree is balanced on the tree as legalized and repaired. Measured right after
+# the tree was built, it read 12 ps less.
+source [file dirname [info script]]/clock_balance.tcl
 detailed_placement
 optimize_mirroring
 global_connect

@@ -83,11 +83,12 @@ proc path_cells_of {ends} {
   return $names
 }
 
-# Setup: cells on paths under the margin at the slow corner go to SLVT, worst path first.
-# find_timing_paths and worst_slack take and give the SDC's unit (ps); a path end's slack is in
-# seconds.
-proc eco_setup_swaps {margin_ps rounds} {
+# Setup: cells on paths under the margin at the slow corner go to SLVT, worst path first, while
+# the worst hold slack through the cell stays above the hold floor. find_timing_paths and
+# worst_slack take and give the SDC's unit (ps); a path end's slack is in seconds.
+proc eco_setup_swaps {margin_ps hold_floor_ps rounds} {
   set margin $margin_ps
+  set floor [expr {$hold_floor_ps * 1e-12}]
   for {set round 1} {$round <= $rounds} {incr round} {
     set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $margin]
@@ -96,9 +97,14 @@ proc eco_setup_swaps {margin_ps rounds} {
     set names [path_cells_of $ends]
     set changed 0
     foreach name $names {
-      set twin [vt_twin [get_property [get_cells $name] ref_name] SL]
+      set master [get_property [get_cells $name] ref_name]
+      set twin [vt_twin $master SL]
       if {$twin eq ""} continue
       swap_cell $name $twin
+      if {[worst_slack_through [get_cells $name] min] < $floor} {
+        swap_cell $name $master
+        continue
+      }
       incr changed
     }
     utl::info FLW 80 [format "setup round %d: %d endpoints under %.0f ps, %d cells to SLVT, worst setup now %.1f ps" \
@@ -140,10 +146,10 @@ proc eco_hold_swaps {margin_ps setup_floor_ps rounds} {
   }
 }
 
-proc worst_slack_through {cell} {
+proc worst_slack_through {cell {side max}} {
   set worst 1.0
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1]
     foreach path_end $paths { set worst [expr {min($worst, [$path_end slack])}] }
   }
   return $worst

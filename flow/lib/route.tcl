@@ -8,9 +8,15 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 global_route -congestion_report_file $stage_dir/reports/8_congestion.rpt
 estimate_parasitics -global_routing
+read_constraints
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
+
+# The source stream's inputs have a hold margin of their own. Their minimum budget is lowered
+# by the difference while hold is repaired, from the SDC's own reference register.
+set_input_delay {*}$::core_outside -min [expr {$hold_margin_ps - $hold_margin_stream_ps}] $::source_inputs
 repair_timing -hold -hold_margin $hold_margin_ps
+read_constraints
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

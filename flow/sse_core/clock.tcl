@@ -9,3 +9,5 @@ set cts_cluster_diameter 30
 # A register on a trunk net farther than this from the net's driver gets its own leaf buffer.
 set cts_far_sink_um 40
 set cts_leaf_buffer BUFx8_ASAP7_75t_L
+# The ungated registers' tree is balanced to the mean arrival of this clock's registers.
+set clock_balance_port clk

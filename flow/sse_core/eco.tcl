@@ -10,7 +10,15 @@
 # here count from one reference register for both corners, while sign-off picks the register
 # nearest the mean at each corner.
 set eco_setup_margin_ps 2
-set eco_hold_margin_ps 2
+
+# Hold keeps 6 ps at FF for the chip's flat timing, which reads hold inside a block 4 to 6 ps
+# worse than the block alone, and 1 ps for this extraction's gap.
+set eco_hold_margin_ps 7
+
+# Setup is taken up to 20 ps at SS, above release 1.0's 19.2 ps, where hold leaves room. The
+# step interface's inputs carry hold buffers that global routing placed against a clock that it
+# read 10 ps late, and each costs 28 ps at SS for 10 ps at FF.
+set eco_setup_goal_ps 20
 eco_slew_swaps
-eco_setup_swaps $eco_setup_margin_ps 4
+eco_setup_swaps $eco_setup_goal_ps $eco_hold_margin_ps 4
 eco_hold_swaps $eco_hold_margin_ps $eco_setup_margin_ps 4

@@ -86,10 +86,21 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.62
-# Repair margins cover the gap between the flow's parasitics and the extracted ones of sign-off,
-# which left hold misses of up to 10 ps at FF on the stream inputs in the first routed run.
+# Repair margins cover the gap between the flow's parasitics and the extracted ones of sign-off.
 set setup_margin_ps 10
-set hold_margin_ps 20
+
+# Hold is repaired once, after global routing, whose estimate lies nearest sign-off. On the
+# routed block of release 1.0 the global-route estimate of hold at FF read from 4.9 ps low to
+# 7.4 ps high on 98% of the shift paths, and up to 23 ps high on the source stream inputs. The
+# tree stage's placement estimate spread from 11 ps low to 27 ps high, so hold buffers placed
+# there guarded misses that sign-off does not see. The margin is the 6 ps that the block keeps
+# for the chip's flat timing and 6 ps of the estimate's error. The ECO stage, on extracted
+# wires, mends what the rest of that error leaves.
+set hold_margin_ps 12
+# The source stream's inputs, wired from the east edge, read hold up to 27 ps high after global
+# routing in release 1.0 and 23 ps in the first run of this margin, which left src_data[63]
+# 3 ps short at FF. They are repaired to a margin of their own, 6 ps and that error.
+set hold_margin_stream_ps 33
 # Slew and capacitance repair after the tree and after global routing keeps this share of the
 # Liberty limits free: the second routed block had 162 pins over the slew limit behind a buffer
 # that placement had sized for shorter wires.
