@@ -79,7 +79,7 @@ $(BUILD)/hash/route: $(BUILD)/7_cts.odb $(COMMON) $(FLOW)/route.tcl FORCE
 $(BUILD)/8_route.odb: $(BUILD)/hash/route
 	$(call stage,$(FLOW)/route.tcl,8_route)
 
-$(BUILD)/hash/eco: $(BUILD)/8_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl flow/$(DESIGN)/eco.tcl FORCE
+$(BUILD)/hash/eco: $(BUILD)/8_route.odb $(COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_apply.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/mac_stages.tcl FORCE
 	$(content_hash)
 $(BUILD)/9_eco.odb: $(BUILD)/hash/eco
 	$(call stage,$(FLOW)/eco.tcl,9_eco)

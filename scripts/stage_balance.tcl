@@ -8,44 +8,16 @@ open_database $db_file slow $work
 set period [get_property [get_clocks clk] period]
 set band [expr {0.1 * $period}]
 
-# lane registers by stage
-# Yosys names a flop after one net on its output, and for some lane registers that is a later
-# alias: S1 Booth signs enter the partial-product rows (product_row, level1_row), S2 rows pass
-# into level 3 unchanged (level3_row), bit 0 of the S3 sum is merge_sum, and S4 drives the
-# lane's outputs (acc_*). A lane flop that fits no stage stops the check.
-set stage_names {
-  S1 {s1_ product_row level1_row}
-  S2 {s2_ level3_row}
-  S3 {s3_ merge_sum}
-  S4 {s4_ acc_}
-}
-# the lane's own reset register is no MAC stage
-set not_stage {local_rst_n_q}
-set endpoints {}
-set unknown {}
-foreach pin [get_pins */D] {
-  set name [get_full_name $pin]
-  if {![regexp {^g_lane\[\d+\]\.u_lane_[a-z]+\.(.+)/D$} $name -> register]} continue
-  if {![is_flop [get_name [[$pin instance] liberty_cell]]]} continue
-  set found ""
-  foreach prefix $not_stage {
-    if {[string match "${prefix}*" $register]} { set found none }
-  }
-  if {$found eq "none"} continue
-  dict for {stage prefixes} $stage_names {
-    foreach prefix $prefixes {
-      if {[string match "${prefix}*" $register]} { set found $stage }
-    }
-  }
-  if {$found eq ""} { lappend unknown $name } else { dict lappend endpoints $found $pin }
-}
+# lane registers by stage; a lane flop that fits no stage stops the check
+source [file join [file dirname [info script]] .. flow sse_core mac_stages.tcl]
+lassign [mac_stage_endpoints] endpoints unknown
 if {[llength $unknown]} {
   give_up "lane flops of no stage: [llength $unknown], for example [join [lrange $unknown 0 4] {, }]"
 }
 
 # worst path into each stage
 set slacks {}
-dict for {stage prefixes} $stage_names {
+dict for {stage prefixes} $mac_stage_names {
   if {![dict exists $endpoints $stage]} { give_up "$stage: no lane flops named [join $prefixes {, }]" }
   set pins [dict get $endpoints $stage]
   set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]

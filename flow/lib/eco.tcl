@@ -146,6 +146,43 @@ proc eco_hold_swaps {margin_ps setup_floor_ps rounds} {
   }
 }
 
+# MAC stages: cells on paths into a stage that lies further than the band, less a margin,
+# below the best stage's worst slack go to SLVT while hold through them stays above the floor.
+# mac_stage_endpoints comes from the block's own stage list.
+proc eco_stage_swaps {band_ps margin_ps hold_floor_ps rounds} {
+  set floor [expr {$hold_floor_ps * 1e-12}]
+  lassign [mac_stage_endpoints] endpoints unknown
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set worst {}
+    dict for {stage pins} $endpoints {
+      set path_end [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1] 0]
+      dict set worst $stage [get_property $path_end slack]
+    }
+    set goal [expr {[tcl::mathfunc::max {*}[dict values $worst]] - $band_ps + $margin_ps}]
+    set ends {}
+    dict for {stage pins} $endpoints {
+      if {[dict get $worst $stage] >= $goal} continue
+      lappend ends {*}[find_timing_paths -path_delay max -to $pins -group_path_count 1000 -endpoint_path_count 1 -slack_max $goal]
+    }
+    if {![llength $ends]} break
+    set changed 0
+    foreach name [path_cells_of $ends] {
+      set master [get_property [get_cells $name] ref_name]
+      set twin [vt_twin $master SL]
+      if {$twin eq ""} continue
+      swap_cell $name $twin
+      if {[worst_slack_through [get_cells $name] min] < $floor} {
+        swap_cell $name $master
+        continue
+      }
+      incr changed
+    }
+    utl::info FLW 87 [format "stage round %d: worst slack by stage %s, %d endpoints under %.1f ps, %d cells to SLVT" \
+      $round [dict map {stage slack} $worst { format %.1f $slack }] [llength $ends] $goal $changed]
+    if {!$changed} break
+  }
+}
+
 proc worst_slack_through {cell {side max}} {
   set worst 1.0
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {

@@ -22,3 +22,9 @@ set eco_setup_goal_ps 20
 eco_slew_swaps
 eco_setup_swaps $eco_setup_goal_ps $eco_hold_margin_ps 4
 eco_hold_swaps $eco_hold_margin_ps $eco_setup_margin_ps 4
+
+# The MAC stages stay within 10% of the period of one another, with 5 ps to spare. Without the
+# hold buffers of release 1.0 and with the ungated registers clocked at the mean, S1 gained
+# 53 ps, and three S2 paths behind heavily loaded Booth flags fell 60 ps below it.
+source [file join [file dirname [info script]] mac_stages.tcl]
+eco_stage_swaps [expr {0.1 * [get_property [get_clocks clk] period]}] 5 $eco_hold_margin_ps 4
