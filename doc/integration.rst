@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Figures come from the clean ``make signoff`` of release 1.0 (commit 043776c, tagged ``v1.0``), which ended in SIGNOFF PASS and gave the same figures as the closure build's run on commit c6ec501. The runs record "Closure pass" holds both runs.
+This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Figures come from the clean ``make signoff`` of release 1.1 (commit 1a5ec0b), which ended in SIGNOFF PASS. The runs record "Release 1.1" holds that run and the changes from release 1.0, which the chip sees as a slightly earlier clock insertion, a tighter spread of the port registers, and 6 ps of hold kept inside the block for the chip's flat timing.
 
 Views
 -----
@@ -78,27 +78,29 @@ The block's port budgets count from the mean arrival of each clock at its regist
      - FF
    * - ``clk``
      - 889 ps
-     - 287.1 ps
-     - 214.4 ps
-     - 173.7 ps
+     - 284.0 ps
+     - 212.2 ps
+     - 172.0 ps
    * - ``pclk``
      - 10 ns
-     - 67.0 ps
-     - 50.6 ps
-     - 41.6 ps
+     - 67.2 ps
+     - 50.8 ps
+     - 41.8 ps
 
-The registers on port paths lie within 33.2 ps of the mean arrival at every corner (the bar is 44.5 ps, 5% of the period), and every port path meets its budget. Over all 7,033 ``clk`` registers the latency spreads from 278.8 to 346.0 ps at SS (``scripts/clock_report.tcl``, which reads late arrivals with the SDC's derates, so its mean of 310.6 ps is later than sign-off's, which lies midway between early and late). The step interface has 578 ps of the period outside the block in each direction, the source stream 400 ps and APB 4.0 ns.
+The registers on port paths lie within 23.9 ps of the mean arrival at every corner (the bar is 44.5 ps, 5% of the period; release 1.0 had 33.2 ps), and every port path meets its budget. Over all 7,033 ``clk`` registers the latency spreads from 279.7 to 343.2 ps at SS (``scripts/clock_report.tcl``, which reads late arrivals with the SDC's derates, so its mean of 307.2 ps is later than sign-off's, which lies midway between early and late). The step interface has 578 ps of the period outside the block in each direction, the source stream 400 ps and APB 4.0 ns.
 
 Each timing model was compared with the block timed flat at the same corner for the arcs of ``step_gate``, ``step_strobe``, ``src_valid``, ``psel``, ``step_state_data``, ``src_ready`` and ``prdata``, and agrees within 2 ps or 2%. ``write_timing_model`` writes only the maximum clock-to-output, so the chip's hold check on those outputs is optimistic by the spread between the minimum and maximum paths. The outputs leave registers next to their pins through an output buffer, which keeps that spread small, but the chip should keep some hold margin on them.
 
 ``pclk`` is asynchronous to ``clk``, and the block synchronizes every signal that crosses.
 
+Hold inside the block is at least 7.0 ps at FF in both modes. The block keeps 6 ps of that for the chip, because flat timing of a top with the block's netlist and SPEF has read hold inside an ASAP7 block 4 to 6 ps worse than the block timed alone (sign-off's notes on closing, ASAP7 at size), from the chip's clock driver, the OCV applied across the whole tree and the extraction at the block's edge. The flow repairs hold to 12 ps after global routing, 33 ps on the source stream's inputs, and to 7 ps in the ECO on extracted wires, as the setup file gives. A chip whose flat timing shows hold misses inside the block by more than 6 ps should look at the block's clock pin first, since the block's budgets count from its own mean register arrival.
+
 Power and IR drop
 -----------------
 
-On the sustained workload (64 steps back to back, ``clk`` at 889 ps, ``pclk`` at 10 ns, TT) the block draws 45.9 mW. Of that, 24.7 mW is in the four SRAMs, an estimate from their typical Liberty view plus the 3 mW that the specification counts for each. Leakage is 0.58 mW at TT. Power was not run at SS or FF.
+On the sustained workload (64 steps back to back, ``clk`` at 889 ps, ``pclk`` at 10 ns, TT) the block draws 44.97 mW (45.89 mW in release 1.0). Of that, 24.7 mW is in the four SRAMs, an estimate from their typical Liberty view plus the 3 mW that the specification counts for each. Leakage is 0.57 mW at TT. The 614 hold buffers take 0.04 mW of the total, against 0.93 mW for the 8,296 of release 1.0. Power was not run at SS or FF.
 
-The specification gives the block 2% of the supply for static IR drop on each rail, measured from its M9 pins. The block uses 0.94% on ``VDD`` and 0.84% on ``VSS``. The drops of the chip's grid and the block's add, so the chip's own grid must stay within what its total budget leaves after the block's 2%.
+The specification gives the block 2% of the supply for static IR drop on each rail, measured from its M9 pins. The block uses 0.92% on ``VDD`` and 0.82% on ``VSS``. The drops of the chip's grid and the block's add, so the chip's own grid must stay within what its total budget leaves after the block's 2%.
 
 Reset
 -----
@@ -137,7 +139,7 @@ Scan shift runs at 100 MHz on both clocks with ``scan_en`` high. The clock gates
      - 90
      - no
 
-A full load takes 1,005 shift cycles. ``scripts/scan_shift.sh`` shifts a pattern through every chain of the final netlist and checks the lengths above.
+A full load takes 1,005 shift cycles. From release 1.1 the flops of one clock leaf follow each other within a chain, so the order of flops along a chain differs from release 1.0, while each chain keeps its flops, length and inversion. Test patterns must be generated from the release 1.1 netlist. ``scripts/scan_shift.sh`` shifts a pattern through every chain of the final netlist and checks the lengths above.
 
 Open items
 ----------
@@ -146,4 +148,4 @@ The chip team should know of these, each of which is also in the runs record:
 
 - The SRAM views are typical only. Setup and hold of paths into and out of the SRAMs at SS and FF are estimates.
 - The timing models give no minimum clock-to-output, as noted above.
-- Many of the block's hold buffers (8,296 in all) serve the flow's 20 ps hold margin rather than a miss at sign-off. They cost area and power, not timing.
+- The step interface's inputs still carry 97 hold buffers, about six on each ``step_gate`` bit, because global routing reads their registers' clock about 10 ps later than it is routed. Setup on those inputs keeps at least 21 ps at SS.

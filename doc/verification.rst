@@ -80,13 +80,15 @@ The project's own checks, each run by ``make test`` or ``make signoff``:
      - Utilization, clock skew and insertion delay at SS and FF
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin edges and layers, macro orientation, routing layers and chains of the placed design
+   * - ``scripts/hold_buffers.tcl``
+     - At most 2,000 hold buffers, counted by the class of endpoint that each guards, with their area and their power from sign-off's run
 
-The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``.
+The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist; for ``scripts/hold_buffers.tcl`` a copy of the database with one hold buffer's output cut, made by ``tests/cases/hold_buffers/spoil.tcl``), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``. ``make correlation`` is no check. It compares the flow's timing at each stage with sign-off's, endpoint by endpoint, for the runs record, and it fails when a session or a report is missing.
 
 Case files
 ----------
 
-Each case is a folder ``tests/cases/NAME/`` written by ``model/gen_cases.py``. The folders ``tests/cases/mutants/`` (the open clock gate of the lane unit check) and ``tests/cases/views/`` (a spoiled SDC for the view checks' self-test) are written by hand, and the generator's check leaves them out. Every file holds 32-bit hexadecimal words, one a line, for ``$readmemh``.
+Each case is a folder ``tests/cases/NAME/`` written by ``model/gen_cases.py``. The folders ``tests/cases/mutants/`` (the open clock gate of the lane unit check), ``tests/cases/views/`` (a spoiled SDC for the view checks' self-test) and ``tests/cases/hold_buffers/`` (the script that spoils a database for the hold buffer count) are written by hand, and the generator's check leaves them out. Every file holds 32-bit hexadecimal words, one a line, for ``$readmemh``.
 
 ``load.hex`` lists APB writes as pairs of lines, the address and then the data, and ends with the address ``FFFFFFFF``. It sets ``SELECT``, the table, the states and the SRAM words, each SRAM word as its low half followed by its high half. ``reload.hex``, where present, holds further blocks of writes in the same form, each ending with ``FFFFFFFF``.
 

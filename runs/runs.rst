@@ -126,3 +126,43 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, 0 deck
      - 7,158
      - Closure pass
+   * - Release 1.1 run 1: leaf order, hold after global routing, SDC after parasitics
+     - before 4f8a0dc
+     - sign-off, FAIL (hold)
+     - +18.6
+     - 0
+     - -3.0 (FF)
+     - 0
+     - 0 router
+     - 6,597
+     - Release 1.1
+   * - Release 1.1 run 2: register tree balanced
+     - before 4f8a0dc
+     - sign-off, record only
+     - +30.3
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router
+     - 6,596
+     - Release 1.1
+   * - Release 1.1 run 3: stream inputs' margin, ECO setup goal
+     - 4f8a0dc
+     - sign-off, PASS (--record)
+     - +21.0
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router
+     - 6,597
+     - Release 1.1
+   * - Release 1.1, clean checkout (ECO stage balance step)
+     - 1a5ec0b
+     - sign-off, PASS; --release PASS
+     - +21.0
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 6,597
+     - Release 1.1

@@ -10,7 +10,7 @@ sse_core,exceptions,14
 sse_core,hold_slack_ns,0.007005
 sse_core,max_delays_ns,0.889
 sse_core,period_ns,0.889
-sse_core,power_mw,44.965
+sse_core,power_mw,44.9678
 sse_core,setup_slack_ns,0.021031
 sse_core,synth_cells,48358
 sse_core,timed_endpoints,29218

@@ -8,36 +8,48 @@ The picture shows the routed block (die 194.4 x 199.5 um): the four SRAMs stand 
 
 ## Targets and results
 
-The block is **signed off**: the whole `signoff run --record` on commit c6ec501 ended in SIGNOFF PASS, with 28 checks passed and none open, and every project check passed on the same database (`make own-checks`). Figures come from that run, recorded in `runs/signoff.csv` and in the runs record "Closure pass", unless the last column names a project script. Release 1.0 is commit 043776c, tagged `v1.0`, whose design files are those of c6ec501. From a clean checkout of it, `make signoff` gave the same figures (the routed DEF is identical), the views passed their checks, and `signoff run signoff/sse_core.toml --release` ended in SIGNOFF PASS. Timing figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
+The block is **signed off** at release 1.1: the clean `make signoff` of the release commit 1a5ec0b ended in SIGNOFF PASS, with 28 checks passed and none open (the lock is not applicable outside the project's workspace, and `signoff lock` passes in it), and every project check passed on the same database (`make own-checks`). Figures come from that run, whose design `signoff run --record` recorded in `runs/signoff.csv`, and the runs record "Release 1.1" holds both, unless the last column names a project script. Timing figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off at the slow and fast corners | SIGNOFF PASS | PASS, every mode at SS, TT and FF | signoff |
 | Step time, strobe to last beat | at most 151 cycles | 141 cycles, every step of the sustained run | signoff bench |
 | Bit-exact results | every step | every step of the sustained run and of every other run, on the RTL and both netlists | signoff bench, gatesim |
-| Setup at SS, 889 ps, 5% OCV | slack 0 or more | +19.2 ps (`step_gate[8]` into the step interface) | signoff slack |
-| Setup at TT and FF | slack 0 or more | +114.4 ps, +162.5 ps | signoff slack |
-| Hold at FF | slack 0 or more | +7.8 ps (a lane register into a state store scan input) | signoff slack |
-| Step interface budget | 578 ps in and out | met, port registers within 33.2 ps of the mean clock arrival (at most 44.5) | signoff slack, clocks |
-| Clock tree | slew at most 60 ps (TT) | 40.3 ps; mean insertion 287.1 ps at SS, 173.7 ps at FF; skew 64.5 ps at SS | signoff clocks |
+| Setup at SS, 889 ps, 5% OCV | slack 0 or more | +21.0 ps (a register-block flag into a state store clock gate's enable) | signoff slack |
+| Setup at TT and FF | slack 0 or more | +120.2 ps, +163.0 ps | signoff slack |
+| Hold at FF | slack 0 or more, 6 ps kept for the chip | +7.0 ps in both modes (a lane register into a rounding unit's scan input) | signoff slack |
+| Step interface budget | 578 ps in and out | met, port registers within 23.9 ps of the mean clock arrival (at most 44.5) | signoff slack, clocks |
+| Clock tree | slew at most 60 ps (TT) | 40.6 ps; mean insertion 284.0 ps at SS, 172.0 ps at FF; skew 57.3 ps at SS | signoff clocks |
 | Slew, capacitance, fanout | Liberty limits | no pin over | signoff electrical |
-| Static IR drop | at most 2% per rail | 0.94% (VDD), 0.84% (VSS) | signoff ir |
-| Power | | 45.9 mW on the sustained workload, 24.7 mW of it in the SRAMs (estimate) | signoff power |
-| DRC | no marker beyond a stock block's | none in 84 of 420 windows; none in three more draws (see the runs record) | signoff drc |
+| Static IR drop | at most 2% per rail | 0.92% (VDD), 0.82% (VSS) | signoff ir |
+| Power | below release 1.0's 45.89 mW (project goal) | 44.97 mW on the sustained workload, 24.7 mW of it in the SRAMs (estimate) | signoff power, goals |
+| Cell area | at most 6,700 um2 (project goal) | 6,596.8 um2 | signoff placement, goals |
+| Hold buffers | at most 2,000 | 614 | `scripts/hold_buffers.tcl` |
+| DRC | no marker beyond a stock block's | none in 84 of 420 windows | signoff drc |
 | LVS, routing, equivalence, crossings | clean | pass | signoff |
 | Outline | 38,780 to 38,790 um2 | 38,788.6 um2 (194.4 x 199.53 um) | signoff goals |
-| Cells (planned size) | about 49,000, at most 98,000 | 48,358 synthesized (46,557 logic cells, 7,123 flip-flops), 56,959 placed and routed | signoff size, placement |
+| Cells (planned size) | about 49,000, at most 98,000 | 48,358 synthesized (46,557 logic cells, 7,123 flip-flops), 49,261 placed and routed | signoff size, placement |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 | signoff coverage, mutants |
-| Utilization at RTL freeze | 53% | 53.5% placed, 55.4% routed | `scripts/check_floorplan.tcl`, signoff placement |
-| SLVT share | at most 32% | 0.24% | `scripts/vt_share.tcl` |
-| MAC stage balance | within 88.9 ps | 72.7 ps (96.0 ps on the placed database, listed in `signoff/pending`) | `scripts/stage_balance.tcl` |
+| Utilization at RTL freeze | 53% | 53.5% placed, 53.9% routed | `scripts/check_floorplan.tcl`, signoff placement |
+| SLVT share | at most 32% | 0.32% | `scripts/vt_share.tcl` |
+| MAC stage balance | within 88.9 ps | 82.0 ps (96.0 ps on the placed database, listed in `signoff/pending`) | `scripts/stage_balance.tcl` |
 | Register fanout | at most 24 loads | none over, at most 20 | `scripts/register_fanout.tcl` |
 | Scan | every chain shifts | 8 chains, 7,123 flip-flops, no miss | `scripts/scan_shift.sh` |
 | No unknown output after reset | none | none in 200 cycles | `scripts/four_state.sh` |
 
+## Releases
+
+The repository carries no tags, so each release is recorded here by its commit. A release is rebuilt from a clean checkout of its commit with an empty `build/` folder: `git checkout COMMIT`, then `make signoff`, `make views` and `make view-checks`.
+
+| Version | Commit | Signed off by | What changed |
+|---|---|---|---|
+| 1.0 | 043776c | clean `make signoff` (SIGNOFF PASS, 28 checks) and `signoff run --release` on that commit; runs record "Closure pass" | first release of the block and its views |
+| 1.1 | 1a5ec0b | clean `make signoff` (SIGNOFF PASS, 28 checks) and `signoff run --release` on that commit; runs record "Release 1.1" | hold repair after global routing only, scan chains reordered by clock leaf, the ungated registers' tree balanced to the mean arrival: hold buffers from 8,296 to 614, cell area from 7,157.9 to 6,596.8 um2, power from 45.89 to 44.97 mW. RTL, testbench and limits unchanged |
+
+
 ## Status
 
-The block is signed off at its targets (SIGNOFF PASS on commit c6ec501, and on the release commit 043776c with `--release`). Nothing is open in sign-off. One project row stays in `signoff/pending`: the stage balance measured on the placed database in `make test` reads 96.0 ps against the 88.9 ps bar, with ideal clocks and placement parasitics, while the routed block, which the bar applies to, meets it. The weaknesses that remain are listed in the runs record "Closure pass" and in the integration notes. The main ones are the SRAMs' typical-only timing views, the flow's 20 ps hold margin, which leaves about nine in ten of the 8,296 hold buffers guarding no miss at sign-off, and the sign-off mutant of a lane clock gate that no port shows, which the lane's unit bench catches instead.
+The block is signed off at its targets at release 1.1. Nothing is open in sign-off. One project row stays in `signoff/pending`: the stage balance measured on the placed database in `make test` reads 96.0 ps against the 88.9 ps bar, with ideal clocks and placement parasitics, while the routed block, which the bar applies to, meets it. The weaknesses that remain are listed in the runs record "Release 1.1" and in the integration notes. The main ones are the SRAMs' typical-only timing views, the step interface's inputs, which still carry 97 hold buffers because the global-route estimate reads their registers' clock about 10 ps late, and the sign-off mutant of a lane clock gate that no port shows, which the lane's unit bench catches instead.
 
 The RTL is frozen, as the runs record "Second full pass and RTL freeze" says, and the outline is fixed at 194.4 x 199.53 um (core 191.7 x 196.83 um), derived in the specification. The changes that followed the freeze, each for a report named in its commit, add copies of high-fanout lane and preload flags.
 
@@ -47,7 +59,7 @@ The test command is
 
     make test
 
-It runs the model's checks, the MAC lane's unit bench (with its open clock gate that must be caught), the four-state reset simulation, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT and scan shift checks. It took 9.4 minutes from a clean checkout with an empty HOME on this machine (15 cores). `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks, which took 57 minutes from a clean checkout. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list.
+It runs the model's checks, the MAC lane's unit bench (with its open clock gate that must be caught), the four-state reset simulation, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT and scan shift checks. It took 12.9 minutes from a clean checkout with an empty HOME on this machine (15 cores), beside a running flow. `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks, which took 62 minutes from a clean checkout of release 1.1. `make correlation` then times the final database under each stage's parasitics against the sign-off run. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list.
 
 The hand-off views are built and checked with
 
