@@ -64,12 +64,12 @@ $(BUILD)/hash/resize: $(BUILD)/4_gplace.odb $(COMMON) $(FLOW)/resize.tcl FORCE
 $(BUILD)/5_resize.odb: $(BUILD)/hash/resize
 	$(call stage,$(FLOW)/resize.tcl,5_resize)
 
-$(BUILD)/hash/dplace: $(BUILD)/5_resize.odb $(COMMON) $(FLOW)/detail_place.tcl FORCE
+$(BUILD)/hash/dplace: $(BUILD)/5_resize.odb $(COMMON) $(FLOW)/detail_place.tcl $(FLOW)/spare_cells.tcl flow/$(DESIGN)/spares.tcl FORCE
 	$(content_hash)
 $(BUILD)/6_dplace.odb: $(BUILD)/hash/dplace
 	$(call stage,$(FLOW)/detail_place.tcl,6_dplace)
 
-$(BUILD)/hash/cts: $(BUILD)/6_dplace.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/scan_restitch.tcl $(FLOW)/clock_balance.tcl flow/$(DESIGN)/clock.tcl FORCE
+$(BUILD)/hash/cts: $(BUILD)/6_dplace.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/spare_clocks.tcl flow/$(DESIGN)/spares.tcl $(FLOW)/scan_restitch.tcl $(FLOW)/clock_balance.tcl flow/$(DESIGN)/clock.tcl FORCE
 	$(content_hash)
 $(BUILD)/7_cts.odb: $(BUILD)/hash/cts
 	$(call stage,$(FLOW)/cts.tcl,7_cts)
@@ -112,6 +112,21 @@ signoff-early: $(BUILD)/4_gplace.odb
 clean:
 	rm -rf $(BUILD)
 
+# Routed base of a release, rebuilt from its commit in a folder of its own, as the start of a
+# metal-only ECO: make base BASE_COMMIT=<commit> [BASE_DIR=...] gives BASE_DIR/sse_core/10_final.odb
+# and .def. The thread count is pinned in the setup, so two builds give the same layout.
+BASE_COMMIT ?=
+BASE_DIR    ?= build/base-$(BASE_COMMIT)
+
+.PHONY: base
+base:
+	@test -n "$(BASE_COMMIT)" || { echo "make base: give BASE_COMMIT, a release's commit from the README"; exit 1; }
+	rm -rf $(BASE_DIR)/source
+	mkdir -p $(BASE_DIR)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	$(MAKE) -C $(BASE_DIR)/source BUILD=$(abspath $(BASE_DIR))/$(DESIGN) $(abspath $(BASE_DIR))/$(DESIGN)/10_final.gds
+	sha256sum $(BASE_DIR)/$(DESIGN)/10_final.def | tee $(BASE_DIR)/$(DESIGN)/10_final.def.sha256
+
 # Tests: the model, the lane, the bench through signoff, the flow through placement and the
 # project's own checks. This is the README's test command and what CI runs.
 .PHONY: test model-check unit-check bench-check four-state placed-checks signoff own-checks views
@@ -135,6 +150,7 @@ placed-checks: $(BUILD)/6_dplace.odb
 	scripts/own_check.sh stage_balance_placed env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/stage_balance.tcl
 	scripts/own_check.sh vt_share_placed env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/vt_share.tcl
 	scripts/own_check.sh scan_shift_placed bash scripts/scan_shift.sh $(BUILD)/6_dplace.odb
+	scripts/own_check.sh spare_cells_placed env DB=$(BUILD)/6_dplace.odb $(OPENROAD) scripts/spare_cells.tcl
 
 # Sign-off: every stage to GDS, the whole signoff run and the project's own checks on the final
 # database. Every check runs even after a failure, and the target fails at the end if sign-off
@@ -154,13 +170,16 @@ own-checks: $(BUILD)/10_final.gds
 	scripts/own_check.sh register_fanout env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/register_fanout.tcl || failed="$$failed register_fanout"; \
 	scripts/own_check.sh vt_share env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/vt_share.tcl || failed="$$failed vt_share"; \
 	scripts/own_check.sh clock_report env DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	scripts/own_check.sh spare_cells env DB=$(BUILD)/10_final.odb SIGNOFF_POWER=$(SIGNOFF_RUN)/power/instances.tsv $(OPENROAD) scripts/spare_cells.tcl || failed="$$failed spare_cells"; \
 	scripts/own_check.sh hold_buffers env DB=$(BUILD)/10_final.odb SIGNOFF_POWER=$(SIGNOFF_RUN)/power/instances.tsv MAX_BUFFERS=2000 $(OPENROAD) scripts/hold_buffers.tcl || failed="$$failed hold_buffers"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# Hand-off views: GDS, LEF, Liberty and SPEF by corner, netlist and SDC
+# Hand-off views: GDS, LEF, maximum and minimum Liberty and SPEF by corner, netlist and SDC
 views: $(BUILD)/10_final.gds
 	VIEW_CORNER=slow $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(BUILD)/logs/11_views_slow.log
 	VIEW_CORNER=fast $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(BUILD)/logs/11_views_fast.log
+	VIEW_CORNER=slow VIEW_DIR=$(BUILD)/views $(OPENROAD) scripts/views/min_model.tcl 2>&1 | tee $(BUILD)/logs/11_views_slow_min.log
+	VIEW_CORNER=fast VIEW_DIR=$(BUILD)/views $(OPENROAD) scripts/views/min_model.tcl 2>&1 | tee $(BUILD)/logs/11_views_fast_min.log
 	cp $(BUILD)/10_final.gds $(BUILD)/views/$(DESIGN).gds
 	scripts/views/copy_reports.sh $(SIGNOFF_RUN) $(BUILD)/views/reports
 

@@ -41,13 +41,20 @@ if {[info exists ::env(INPUT_DRIVER)] && $::env(INPUT_DRIVER) ne ""} {
   set_driving_cell -lib_cell $::env(INPUT_DRIVER) -pin Y [all_inputs]
 }
 
-# named ports
+# named inputs and every output
 set inputs {clk {step_strobe step_gate[*] src_valid} pclk {psel}}
-set outputs {clk {step_state_data[*] src_ready} pclk {prdata[*]}}
+set outputs {clk {step_state_valid step_state_last step_state_data[*] src_ready} pclk {prdata[*] pready pslverr}}
+dict for {clock chains} $scan_chain_clocks {
+  foreach chain $chains { dict lappend outputs $clock "$scan_out_ports\[$chain\]" }
+}
 dict for {clock names} $inputs { set_input_delay 0 -clock $clock [get_ports $names] }
 dict for {clock names} $outputs {
   set_output_delay 0 -clock $clock [get_ports $names]
   set_load $::env(OUTPUT_LOAD_FF) [get_ports $names]
+}
+set covered [get_ports [concat {*}[dict values $outputs]]]
+if {[llength $covered] != [llength [all_outputs]]} {
+  give_up "[llength $covered] of [llength [all_outputs]] outputs have a clock here"
 }
 
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(VIEW_SPEF)] 1]
@@ -57,7 +64,8 @@ sta::set_path_divider /
 
 # Each value is the worst over the port's paths to registers of its clock, in ps. Setup is the
 # data delay less the capture latency plus the setup time, and hold the capture latency plus the
-# hold time less the data delay. Clock to output is the arrival at the port after the clock edge.
+# hold time less the data delay. Clock to output is the arrival at the port after the clock edge,
+# the latest for the maximum model and the earliest for the minimum model.
 # The path ends live only until the next search, so their figures are taken at once.
 proc worst_end {clock side args} {
   set worst ""
@@ -89,9 +97,11 @@ dict for {clock names} $outputs {
   foreach port [get_ports $names] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
-      set path [worst_end $clock max -${edge}_to $port]
-      if {$path eq ""} { give_up "$name ($edge) is reached by no register of $clock" }
-      puts $out [format "clock_to_output\t%s\t%s\t%s\t%.3f" $name $clock $edge [expr {[lindex $path 1] * 1e12}]]
+      set late [worst_end $clock max -${edge}_to $port]
+      set early [worst_end $clock min -${edge}_to $port]
+      if {$late eq "" || $early eq ""} { give_up "$name ($edge) is reached by no register of $clock" }
+      puts $out [format "clock_to_output\t%s\t%s\t%s\t%.3f" $name $clock $edge [expr {[lindex $late 1] * 1e12}]]
+      puts $out [format "min_clock_to_output\t%s\t%s\t%s\t%.3f" $name $clock $edge [expr {[lindex $early 1] * 1e12}]]
     }
   }
 }
