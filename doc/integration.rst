@@ -27,8 +27,8 @@ Views
      - ``sse_core_func.sdc``, ``sse_core_shift.sdc``
      - The block's own modes, in ps and fF
    * - Timing models
-     - ``sse_core_slow.lib``, ``sse_core_fast.lib``
-     - SS (0.63 V, 100 C) and FF, each written in a session with only its own corner loaded and without the SDC's input drivers
+     - ``sse_core_slow.lib``, ``sse_core_fast.lib``, ``sse_core_slow_min.lib``, ``sse_core_fast_min.lib``
+     - SS (0.63 V, 100 C) and FF, a maximum and a minimum model at each, written in sessions with only their own corner loaded and without the SDC's input drivers
    * - Parasitics
      - ``sse_core_slow.spef``, ``sse_core_fast.spef``
      - Extracted from the final layout with the platform's rules
@@ -89,7 +89,16 @@ The block's port budgets count from the mean arrival of each clock at its regist
 
 The registers on port paths lie within 23.9 ps of the mean arrival at every corner (the bar is 44.5 ps, 5% of the period; release 1.0 had 33.2 ps), and every port path meets its budget. Over all 7,033 ``clk`` registers the latency spreads from 279.7 to 343.2 ps at SS (``scripts/clock_report.tcl``, which reads late arrivals with the SDC's derates, so its mean of 307.2 ps is later than sign-off's, which lies midway between early and late). The step interface has 578 ps of the period outside the block in each direction, the source stream 400 ps and APB 4.0 ns.
 
-Each timing model was compared with the block timed flat at the same corner for the arcs of ``step_gate``, ``step_strobe``, ``src_valid``, ``psel``, ``step_state_data``, ``src_ready`` and ``prdata``, and agrees within 2 ps or 2%. ``write_timing_model`` writes only the maximum clock-to-output, so the chip's hold check on those outputs is optimistic by the spread between the minimum and maximum paths. The outputs leave registers next to their pins through an output buffer, which keeps that spread small, but the chip should keep some hold margin on them.
+Each corner has a maximum and a minimum timing model. ``sse_core_slow.lib`` and ``sse_core_fast.lib`` hold the latest clock-to-output arrival at every output, and ``sse_core_slow_min.lib`` and ``sse_core_fast_min.lib`` the earliest, over the same load index. Pins, capacitances, setup and hold arcs and the clock tree path values are the same in both. The chip reads them as a pair at each corner, for example:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max sse_core_slow.lib
+   read_liberty -corner ss -min sse_core_slow_min.lib
+
+Setup checks then use the late arcs and hold checks the early ones. ``write_timing_model`` writes only the latest arrival, so the minimum model is written by ``scripts/views/min_model.tcl``, which times the block's netlist and SPEF at the corner for each load of the model's index and copies the maximum model with the early values in its clock-to-output tables. A model read alone serves both checks, and hold at a register that captures a block output is then optimistic by 9 to 28 ps at SS and 4 to 14 ps at FF (release 1.1's views). The minimum library carries its own name (``sse_core_slow_min``), because OpenSTA does not load a second library of the same name. Both models count from the block's clock pins and include the block's own clock tree, so the chip must time them with propagated clocks. With ideal clocks OpenSTA takes the clock tree path values off the arcs, and an early arrival can then read later than a late one. Neither model carries OCV, so the chip applies its own derates.
+
+``make view-checks`` compares each model with the block timed flat at the same corner, within 2 ps or 2%: the setup and hold arcs of ``step_gate``, ``step_strobe``, ``src_valid`` and ``psel`` in both models, the latest clock-to-output of ``step_state_data``, ``src_ready`` and ``prdata`` in the maximum model, and the earliest clock-to-output of every output in the minimum model. It also reads each pair into a small top in OpenSTA and checks that early paths take the minimum model and late paths the maximum one.
 
 ``pclk`` is asynchronous to ``clk``, and the block synchronizes every signal that crosses.
 
@@ -101,6 +110,15 @@ Power and IR drop
 On the sustained workload (64 steps back to back, ``clk`` at 889 ps, ``pclk`` at 10 ns, TT) the block draws 44.97 mW (45.89 mW in release 1.0). Of that, 24.7 mW is in the four SRAMs, an estimate from their typical Liberty view plus the 3 mW that the specification counts for each. Leakage is 0.57 mW at TT. The 614 hold buffers take 0.04 mW of the total, against 0.93 mW for the 8,296 of release 1.0. Power was not run at SS or FF.
 
 The specification gives the block 2% of the supply for static IR drop on each rail, measured from its M9 pins. The block uses 0.92% on ``VDD`` and 0.82% on ``VSS``. The drops of the chip's grid and the block's add, so the chip's own grid must stay within what its total budget leaves after the block's 2%.
+
+Spare cells
+-----------
+
+The block carries 49 groups of spare cells (714 cells, 74 of them flip-flops, 77.7 um2) for metal-only changes after tape-out. The specification gives their mix and places. Every register lies within 20 um of a spare flip-flop. Control groups, with a second flip-flop, two OR4, an OR2, an AO221, an AOI22 and an OAI21, lie among the lanes' rounding units and beside the register block, where the first change is expected.
+
+Every spare is named ``spare_gNN_...`` and has the placement status FIRM. The gates, tie cells and tie nets are dont_touch. Each input is tied to its group's ``spare_gNN_low`` net, driven by ``spare_gNN_tie_low``, and each output is open. The group's ``spare_gNN_tie_high`` drives ``spare_gNN_high``, which no spare uses, for an ECO that needs a constant 1. An ECO takes a spare by moving its inputs from the tie net to the nets it needs and connecting its output. The spare flip-flops are clocked already, each from the nearest ungated leaf of the ``clk`` tree within 25 um, or else from the nearest gated leaf. ``scripts/spare_cells.tcl`` checks the spares of a database against their plan: count and area by cell, the 20 um rule, each spare at its planned place and FIRM, every input tied, no output loaded and every flop clock on the tree.
+
+``make base BASE_COMMIT=COMMIT`` rebuilds the routed database of a release from its commit into a folder of its own (``build/base-COMMIT/sse_core/10_final.odb`` and ``.def``), which serves as the start of a metal-only ECO and of sign-off's frozen check.
 
 Reset
 -----
@@ -147,5 +165,4 @@ Open items
 The chip team should know of these, each of which is also in the runs record:
 
 - The SRAM views are typical only. Setup and hold of paths into and out of the SRAMs at SS and FF are estimates.
-- The timing models give no minimum clock-to-output, as noted above.
 - The step interface's inputs still carry 97 hold buffers, about six on each ``step_gate`` bit, because global routing reads their registers' clock about 10 ps later than it is routed. Setup on those inputs keeps at least 21 ps at SS.

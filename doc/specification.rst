@@ -251,3 +251,57 @@ Scan
 ~~~~
 
 Every flip-flop is replaced by its scan twin after synthesis and stitched into eight chains by location after global placement. Seven chains of about 960 flip-flops each shift on ``clk``, and chain 4, whose ports lie beside the APB pins, holds the 90 flip-flops of ``pclk``, so no chain crosses clocks. No chain ends on the first stage of a synchronizer.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a functional fix after tape-out can be made in metal alone, with the base layers unchanged. The first such change is expected in the register block and the lanes' rounding units: a sticky status flag that any saturated result sets, that a write of 1 clears, and that APB reads back. It needs a flip-flop with a set and a clear term, an OR of the eight rounding units' overflow signals, a write-1-to-clear term from the register decode, and one more input into a ``prdata`` bit.
+
+The mix follows the cells that the control logic already uses. ``scripts/spare_mix.tcl`` walks back from every register of the register block, the sequencer, the step interface and the rounding units to the registers and ports that feed them, and counts the cells of those cones by function in the routed netlist of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Cone cells
+     - Most used functions, share of the cone
+   * - Register block
+     - 212
+     - 4,048
+     - INV 38%, AO22 14%, AO21 13%, BUF 8%, OA21 6%, AND3 3%, AO221 3%, NOR2 3%, NAND2 2%, AOI22 2%
+   * - Sequencer
+     - 69
+     - 330
+     - BUF 34%, INV 25%, AND3 17%, NAND2 5%, AO21 4%, NOR2 3%
+   * - Step interface
+     - 116
+     - 345
+     - BUF 41%, INV 29%, AND3 28%
+   * - Rounding units
+     - 208
+     - 5,779
+     - INV 33%, NOR2 13%, AND2 11%, AOI21 9%, OAI21 9%, NAND2 4%, XOR2 4%, OA21 3%
+
+Buffers are left out of the mix, because an ECO can take an inverter pair or a spare gate with a tied input in their place. Two kinds of group are placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells (LVT)
+     - Area
+   * - Base
+     - DFFHQNx1, two INVx2, NAND2x1, NOR2x1, AND2x2, AO21x1, OA21x2, AO22x1, TIELOx1, TIEHIx1
+     - 1.08 um2
+   * - Control
+     - the base group, a second DFFHQNx1, AO221x1, two OR4x1, OR2x2, AOI22x1, OAI21x1
+     - 2.07 um2
+
+For the expected change, a control group holds the flag flop (DFFHQNx1 and an INVx2 for its inverted output), its next state ``(flag | set) & ~clear`` in an OA21 with the other inverter, the OR of eight overflows in two OR4 and an OR2, the write-1-to-clear term in an AND2, and the extra read data input in the AO221.
+
+Each group lies in one row. A column of groups runs up the middle of each channel beside the SRAMs at a pitch of 28 um, and a row runs along the north channel at a pitch of 24 um, so every point of a channel lies within 20 um of a spare flip-flop (the widest channel is 24.5 um). The rounding units sit in the three inner channels between 40 and 140 um from the core's bottom edge, and the register block in the north channel between 80 and 115 um, so the groups there are control groups, with one more group between each pair in the inner channels and two more beside the register block. That gives 49 groups (24 base and 25 control) of 714 cells, 74 of them flip-flops, in 77.7 um2, or 1.2% of the cell area.
+
+The cells are named ``spare_gNN_FUNCTION_N`` (for example ``spare_g13_nand2_0``), and each group's tie cells ``spare_gNN_tie_low`` and ``spare_gNN_tie_high`` drive the nets ``spare_gNN_low`` and ``spare_gNN_high``. Every input of a group, the flip-flops' data inputs included, is tied to its ``spare_gNN_low`` net, and every output is left open. An ECO takes a spare by moving its inputs from the tie net to the nets that it needs, and leaves the tie cells for the other spares. The placement stage places the groups before legalization with the status FIRM, so that no later legalization moves them, and marks the gates, tie cells and tie nets dont_touch, so that no repair sizes or removes them. The flip-flops are not dont_touch, because the clock tree steps reconnect their clock pins.
+
+The spare flip-flops hang on the clock tree. A flop with a tied clock pin would be an unclocked register, which the constraint check refuses, and an ECO would then need a new clock wire to a leaf, which changes the leaf's load and skew after the block is signed off. Hung on the tree now, they cost their clock pins' power and are timed with the rest. They are taken off the tree while it is built, because as sinks of the tree builder they spread the ungated register tree over the whole die (71 leaves against 52), made it the deepest branch and removed the delay chain whose length balances it. Once the tree is built, each spare flop is hung on the nearest ungated leaf within 25 um, which serves the expected change, and otherwise on the nearest leaf behind a clock gate. An ECO that needs the free-running clock on such a flop moves its clock pin to an ungated leaf in metal. The spare flip-flops are plain flops and stay out of the scan chains.

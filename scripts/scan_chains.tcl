@@ -68,16 +68,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lines [list $chain [llength $flops] [expr {$inversions % 2}]]
 }
 
-# full scan: every flop on some chain
+# full scan: every flop on some chain, spare flops aside
 set off_chain {}
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![is_flop [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $on_chain [$inst getName]]} { give_up "spare flop [$inst getName] is on a chain" }
+    incr spare_flops
+    continue
+  }
   incr flop_count
   if {![dict exists $on_chain [$inst getName]]} { lappend off_chain [plain [$inst getName]] }
 }
 puts "FIGURE scan_flops $flop_count"
 puts "FIGURE scan_flops_off_chain [llength $off_chain]"
+puts "FIGURE spare_flops_off_chain $spare_flops"
 if {[llength $off_chain]} {
   puts "flops on no chain, for example: [join [lrange $off_chain 0 4] {, }]"
   set failed 1

@@ -3,6 +3,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname $::env(SETUP)]/clock.tcl
 
 read_stage $stage_dir/6_dplace.odb
+source [file dirname [info script]]/spare_clocks.tcl
+spare_clocks_release [ord::get_db_block]
 estimate_parasitics -placement
 
 set_wire_rc -clock -layer $cts_wire_layer
@@ -38,6 +40,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 40 "clock tree: $leafed registers far from their trunk driver got a leaf buffer"
+spare_clocks_hang [ord::get_db_block]
 source [file dirname [info script]]/scan_restitch.tcl
 
 set_placement_padding -global -left 0 -right 0

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_stage $stage_dir/5_resize.odb slow
+source [file dirname [info script]]/spare_cells.tcl
 
 detailed_placement
 optimize_mirroring

@@ -159,14 +159,20 @@ proc eco_stage_swaps {band_ps margin_ps hold_floor_ps rounds} {
       dict set worst $stage [get_property $path_end slack]
     }
     set goal [expr {[tcl::mathfunc::max {*}[dict values $worst]] - $band_ps + $margin_ps}]
-    set ends {}
+    # A path end lives only until the next search, so each stage's cells are taken at once.
+    set names {}
+    set ends 0
     dict for {stage pins} $endpoints {
       if {[dict get $worst $stage] >= $goal} continue
-      lappend ends {*}[find_timing_paths -path_delay max -to $pins -group_path_count 1000 -endpoint_path_count 1 -slack_max $goal]
+      set stage_ends [find_timing_paths -path_delay max -to $pins -group_path_count 1000 -endpoint_path_count 1 -slack_max $goal]
+      incr ends [llength $stage_ends]
+      foreach name [path_cells_of $stage_ends] {
+        if {$name ni $names} { lappend names $name }
+      }
     }
-    if {![llength $ends]} break
+    if {!$ends} break
     set changed 0
-    foreach name [path_cells_of $ends] {
+    foreach name $names {
       set master [get_property [get_cells $name] ref_name]
       set twin [vt_twin $master SL]
       if {$twin eq ""} continue
@@ -178,7 +184,7 @@ proc eco_stage_swaps {band_ps margin_ps hold_floor_ps rounds} {
       incr changed
     }
     utl::info FLW 87 [format "stage round %d: worst slack by stage %s, %d endpoints under %.1f ps, %d cells to SLVT" \
-      $round [dict map {stage slack} $worst { format %.1f $slack }] [llength $ends] $goal $changed]
+      $round [dict map {stage slack} $worst { format %.1f $slack }] $ends $goal $changed]
     if {!$changed} break
   }
 }

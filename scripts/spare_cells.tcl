@@ -1,0 +1,219 @@
+# Spare cells of the final database against their plan (openroad; DB=database, SIGNOFF_POWER)
+set power_file [expr {[info exists ::env(SIGNOFF_POWER)] ? [file normalize $::env(SIGNOFF_POWER)] : ""}]
+source [file join [file dirname [info script]] database.tcl]
+source flow/sse_core/spares.tcl
+
+set block [read_layout $db_file]
+puts "note: $db_file"
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  if {[llength $::failures] <= 20} { puts "error: $message" }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The clock pin of a spare flop must reach the clk port through buffers, inverters and clock
+# gates alone: 0 off the tree, 1 on an ungated leaf, 2 behind a clock gate.
+proc on_clock_tree {net} {
+  set gated 0
+  for {set depth 0} {$depth < 30} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::spare_clock} { return [expr {$gated ? 2 : 1}] }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set input [[$inst findITerm CLK] getNet]
+    } elseif {[cell_role $master] ne ""} {
+      set input [[$inst findITerm A] getNet]
+    } else {
+      return 0
+    }
+    if {$input eq "NULL"} { return 0 }
+    set net $input
+  }
+  return 0
+}
+
+# planned groups
+set blockers [spare_blockers $block]
+set planned {}
+set spare_flops {}
+set groups [spare_plan $block]
+foreach group $groups {
+  lassign $group name kind x y
+  set cells [spare_cells $name $kind]
+  set width 0
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster [lindex $cell 1]]
+    if {$master eq "NULL"} { give_up "spare cell [lindex $cell 1] is not in the libraries" }
+    incr width [$master getWidth]
+  }
+  lassign [spare_origin $block $blockers $x $y $width] left bottom orient
+  foreach cell $cells {
+    lassign $cell cell_name master_name
+    dict set planned $cell_name [list $master_name $left $bottom $orient]
+    incr left [[[ord::get_db] findMaster $master_name] getWidth]
+  }
+}
+
+# each spare at its place, fixed, tied and unloaded
+set counts {}
+set gated_flops 0
+set spare_area 0.0
+set other_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {![string match spare_* $name]} {
+    if {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      set other_area [expr {$other_area + $area}]
+    }
+    continue
+  }
+  if {![dict exists $planned $name]} {
+    fail "$name is not in the plan"
+    continue
+  }
+  lassign [dict get $planned $name] master_name left bottom orient
+  dict unset planned $name
+  if {[$master getName] ne $master_name} { fail "$name is [$master getName], planned $master_name" }
+  lassign [$inst getLocation] x y
+  if {$x != $left || $y != $bottom || [$inst getOrient] ne $orient} {
+    fail [format "%s is at (%.3f, %.3f) %s, planned (%.3f, %.3f) %s" $name [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] [$inst getOrient] [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] $orient]
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} { fail "$name is [$inst getPlacementStatus], not FIRM" }
+  set sequential [$master isSequential]
+  if {!$sequential && ![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
+  if {[string match SDF* [$master getName]] || [$inst findITerm SI] ne "NULL"} { fail "$name is a scan flop" }
+  set tie [regexp {^TIE(LO|HI)} [$master getName]]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      if {[$iterm getNet] eq "NULL"} { fail "$name/$pin has no supply" }
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net eq "NULL"} {
+        if {$tie} { fail "$name/$pin drives no net" }
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        set load_name [[$load getInst] getName]
+        if {!$tie || ![string match spare_* $load_name]} { fail "$name/$pin drives $load_name" }
+      }
+      if {[llength [$net getBTerms]]} { fail "$name/$pin drives a port" }
+      continue
+    }
+    if {$net eq "NULL"} {
+      fail "$name/$pin is open"
+    } elseif {$sequential && $pin eq "CLK"} {
+      set tree [on_clock_tree $net]
+      if {$tree == 0} { fail "$name/$pin is not on the $spare_clock tree" }
+      if {$tree == 2} { incr gated_flops }
+    } else {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]] \
+          || ![string match spare_* [[$driver getInst] getName]]} {
+        fail "$name/$pin is not tied to a spare tie cell"
+      }
+    }
+  }
+  dict incr counts [$master getName]
+  set spare_area [expr {$spare_area + $area}]
+  if {$sequential} {
+    set box [$inst getBBox]
+    lappend spare_flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach name [dict keys $planned] { fail "$name is planned but missing" }
+
+puts [format "%-24s %6s %10s" cell count "area um2"]
+set total 0
+foreach master [lsort [dict keys $counts]] {
+  set cell [[ord::get_db] findMaster $master]
+  set count [dict get $counts $master]
+  incr total $count
+  puts [format "%-24s %6d %10.2f" $master $count \
+    [expr {$count * [ord::dbu_to_microns [$cell getWidth]] * [ord::dbu_to_microns [$cell getHeight]]}]]
+}
+set share [expr {100.0 * $spare_area / $other_area}]
+puts [format "FIGURE spare_groups %d" [llength $groups]]
+puts [format "FIGURE spare_cells %d" $total]
+puts [format "FIGURE spare_flops %d" [llength $spare_flops]]
+puts [format "FIGURE spare_flops_gated %d" $gated_flops]
+puts [format "FIGURE spare_area_um2 %.2f" $spare_area]
+puts [format "FIGURE cell_area_without_spares_um2 %.1f" $other_area]
+puts [format "FIGURE spare_area_pct %.2f" $share]
+if {$share < 1.0 || $share > 2.0} { fail [format "spares take %.2f%% of the cell area, outside 1 to 2%%" $share] }
+
+# every register within reach of a spare flop
+set reach [ord::microns_to_dbu $spare_reach_um]
+set worst 0.0
+set worst_name ""
+set registers 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![is_flop [[$inst getMaster] getName]]} continue
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach flop $spare_flops {
+    lassign $flop flop_x flop_y
+    set distance [expr {hypot($x - $flop_x, $y - $flop_y)}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest eq ""} { give_up "no spare flop in $db_file" }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [plain [$inst getName]]
+  }
+  if {$nearest > $reach} { fail [format "register %s is %.1f um from the nearest spare flop" [plain [$inst getName]] [expr {$nearest / [$block getDefUnits]}]] }
+}
+if {$registers == 0} { give_up "no registers in $db_file" }
+puts [format "FIGURE spare_reach_worst_um %.1f" [expr {$worst / [$block getDefUnits]}]]
+puts "note: $registers registers, farthest from a spare flop: $worst_name"
+
+# power of the spares in the sign-off run
+if {$power_file ne ""} {
+  if {[catch { open $power_file } table]} { give_up "cannot read $power_file" }
+  set header [split [gets $table] "\t"]
+  set name_column [lsearch $header instance]
+  set power_column [lsearch $header total_w]
+  if {$name_column < 0 || $power_column < 0} { give_up "$power_file has no instance or total_w column" }
+  set spare_power 0.0
+  set found 0
+  while {[gets $table line] >= 0} {
+    set fields [split $line "\t"]
+    set name [lindex $fields $name_column]
+    if {![string match spare_* $name]} continue
+    set watts [lindex $fields $power_column]
+    if {![string is double -strict $watts]} { give_up "$power_file: no power in line: $line" }
+    set spare_power [expr {$spare_power + $watts}]
+    incr found
+  }
+  close $table
+  if {$found != $total} { give_up "$power_file lists $found of the $total spare cells" }
+  puts [format "FIGURE spare_power_uw %.2f" [expr {1e6 * $spare_power}]]
+}
+
+if {[llength $failures]} {
+  puts "[llength $failures] faults"
+  puts FAIL
+  exit 1
+}
+puts PASS
