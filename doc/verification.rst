@@ -82,13 +82,15 @@ The project's own checks, each run by ``make test`` or ``make signoff``:
      - Utilization, keep-outs, pin edges and layers, macro orientation, routing layers and chains of the placed design
    * - ``scripts/hold_buffers.tcl``
      - At most 2,000 hold buffers, counted by the class of endpoint that each guards, with their area and their power from sign-off's run
+   * - ``scripts/spare_cells.tcl``
+     - Spare cells against their plan: count and area by cell (1 to 2% of the cell area), every register within 20 um of a spare flop, each spare at its planned place and FIRM, gates and ties dont_touch, every input tied to a spare tie cell, no output loaded, every spare flop clocked from the ``clk`` tree and on no scan chain, and the spares' power from sign-off's run
 
-The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist; for ``scripts/hold_buffers.tcl`` a copy of the database with one hold buffer's output cut, made by ``tests/cases/hold_buffers/spoil.tcl``), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``. ``make correlation`` is no check. It compares the flow's timing at each stage with sign-off's, endpoint by endpoint, for the runs record, and it fails when a session or a report is missing.
+The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist; for ``scripts/hold_buffers.tcl`` a copy of the database with one hold buffer's output cut, made by ``tests/cases/hold_buffers/spoil.tcl``, and for ``scripts/spare_cells.tcl`` a copy with one spare flop moved by a site and one spare gate's input left open, made by ``tests/cases/spare_cells/spoil.tcl``, which it failed with three faults), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``. ``make correlation`` is no check. It compares the flow's timing at each stage with sign-off's, endpoint by endpoint, for the runs record, and it fails when a session or a report is missing.
 
 Case files
 ----------
 
-Each case is a folder ``tests/cases/NAME/`` written by ``model/gen_cases.py``. The folders ``tests/cases/mutants/`` (the open clock gate of the lane unit check), ``tests/cases/views/`` (a spoiled SDC for the view checks' self-test) and ``tests/cases/hold_buffers/`` (the script that spoils a database for the hold buffer count) are written by hand, and the generator's check leaves them out. Every file holds 32-bit hexadecimal words, one a line, for ``$readmemh``.
+Each case is a folder ``tests/cases/NAME/`` written by ``model/gen_cases.py``. The folders ``tests/cases/mutants/`` (the open clock gate of the lane unit check), ``tests/cases/views/`` (a spoiled SDC for the view checks' self-test), ``tests/cases/hold_buffers/`` and ``tests/cases/spare_cells/`` (scripts that spoil a database for the hold buffer count and the spare cell check) are written by hand, and the generator's check leaves them out. Every file holds 32-bit hexadecimal words, one a line, for ``$readmemh``.
 
 ``load.hex`` lists APB writes as pairs of lines, the address and then the data, and ends with the address ``FFFFFFFF``. It sets ``SELECT``, the table, the states and the SRAM words, each SRAM word as its low half followed by its high half. ``reload.hex``, where present, holds further blocks of writes in the same form, each ending with ``FFFFFFFF``.
 

@@ -116,12 +116,13 @@ proc eco_setup_swaps {margin_ps hold_floor_ps rounds} {
 # Hold: cells on paths under the margin at the fast corner go one flavour slower (SLVT to the
 # routed flavour, LVT to RVT), while the worst setup slack through the cell stays above the
 # setup floor.
-proc eco_hold_swaps {margin_ps setup_floor_ps rounds} {
+proc eco_hold_swaps {margin_ps setup_floor_ps rounds {from {}}} {
   set margin $margin_ps
   set floor [expr {$setup_floor_ps * 1e-12}]
+  set start [expr {[llength $from] ? [list -from $from] : {}}]
   for {set round 1} {$round <= $rounds} {incr round} {
     set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $margin]
+      -endpoint_path_count 1 -slack_max $margin {*}$start]
     if {![llength $ends]} break
     set names [path_cells_of $ends]
     set changed 0

@@ -23,6 +23,12 @@ eco_slew_swaps
 eco_setup_swaps $eco_setup_goal_ps $eco_hold_margin_ps 4
 eco_hold_swaps $eco_hold_margin_ps $eco_setup_margin_ps 4
 
+# Port inputs keep 3 ps more. Their budgets count from one reference register here and from
+# each corner's own at sign-off, and in the first release 1.2 build sign-off read scan_in[6]
+# and src_data[63] at 4.9 and 5.7 ps of hold at FF where this stage had left at least 7.
+set eco_hold_input_margin_ps 10
+eco_hold_swaps $eco_hold_input_margin_ps $eco_setup_margin_ps 4 [all_inputs]
+
 # The MAC stages stay within 10% of the period of one another, with 5 ps to spare. Without the
 # hold buffers of release 1.0 and with the ungated registers clocked at the mean, S1 gained
 # 53 ps, and three S2 paths behind heavily loaded Booth flags fell 60 ps below it.
