@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Figures come from the clean ``make signoff`` of release 1.1 (commit 1a5ec0b), which ended in SIGNOFF PASS. The runs record "Release 1.1" holds that run and the changes from release 1.0, which the chip sees as a slightly earlier clock insertion, a tighter spread of the port registers, and 6 ps of hold kept inside the block for the chip's flat timing.
+This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Figures come from the clean ``make signoff`` of release 1.2 (commit b0973f2), which ended in SIGNOFF PASS. The runs record "Release 1.2" holds that run. Release 1.2 adds spare cells for metal-only changes and a minimum timing model beside each maximum one, and keeps the outline, pins and routed layers of release 1.1.
 
 Views
 -----
@@ -78,16 +78,16 @@ The block's port budgets count from the mean arrival of each clock at its regist
      - FF
    * - ``clk``
      - 889 ps
-     - 284.0 ps
-     - 212.2 ps
-     - 172.0 ps
+     - 283.5 ps
+     - 211.8 ps
+     - 171.7 ps
    * - ``pclk``
      - 10 ns
      - 67.2 ps
      - 50.8 ps
      - 41.8 ps
 
-The registers on port paths lie within 23.9 ps of the mean arrival at every corner (the bar is 44.5 ps, 5% of the period; release 1.0 had 33.2 ps), and every port path meets its budget. Over all 7,033 ``clk`` registers the latency spreads from 279.7 to 343.2 ps at SS (``scripts/clock_report.tcl``, which reads late arrivals with the SDC's derates, so its mean of 307.2 ps is later than sign-off's, which lies midway between early and late). The step interface has 578 ps of the period outside the block in each direction, the source stream 400 ps and APB 4.0 ns.
+The registers on port paths lie within 25.2 ps of the mean arrival at every corner (the bar is 44.5 ps, 5% of the period), and every port path meets its budget. Over all 7,033 functional ``clk`` registers the latency spreads from 276.2 to 344.2 ps at SS (``scripts/clock_report.tcl``, which reads late arrivals with the SDC's derates, so its mean of 306.5 ps is later than sign-off's, which lies midway between early and late). The spare flops arrive from 288.6 to 379.7 ps. The step interface has 578 ps of the period outside the block in each direction, the source stream 400 ps and APB 4.0 ns.
 
 Each corner has a maximum and a minimum timing model. ``sse_core_slow.lib`` and ``sse_core_fast.lib`` hold the latest clock-to-output arrival at every output, and ``sse_core_slow_min.lib`` and ``sse_core_fast_min.lib`` the earliest, over the same load index. Pins, capacitances, setup and hold arcs and the clock tree path values are the same in both. The chip reads them as a pair at each corner, for example:
 
@@ -102,12 +102,12 @@ Setup checks then use the late arcs and hold checks the early ones. ``write_timi
 
 ``pclk`` is asynchronous to ``clk``, and the block synchronizes every signal that crosses.
 
-Hold inside the block is at least 7.0 ps at FF in both modes. The block keeps 6 ps of that for the chip, because flat timing of a top with the block's netlist and SPEF has read hold inside an ASAP7 block 4 to 6 ps worse than the block timed alone (sign-off's notes on closing, ASAP7 at size), from the chip's clock driver, the OCV applied across the whole tree and the extraction at the block's edge. The flow repairs hold to 12 ps after global routing, 33 ps on the source stream's inputs, and to 7 ps in the ECO on extracted wires, as the setup file gives. A chip whose flat timing shows hold misses inside the block by more than 6 ps should look at the block's clock pin first, since the block's budgets count from its own mean register arrival.
+Hold inside the block is at least 7.1 ps at FF in both modes. The block keeps 6 ps of that for the chip, because flat timing of a top with the block's netlist and SPEF has read hold inside an ASAP7 block 4 to 6 ps worse than the block timed alone (sign-off's notes on closing, ASAP7 at size), from the chip's clock driver, the OCV applied across the whole tree and the extraction at the block's edge. The flow repairs hold to 12 ps after global routing, 33 ps on the source stream's inputs, and to 7 ps in the ECO on extracted wires (10 ps on paths from port inputs), as the setup and ECO files give. A chip whose flat timing shows hold misses inside the block by more than 6 ps should look at the block's clock pin first, since the block's budgets count from its own mean register arrival.
 
 Power and IR drop
 -----------------
 
-On the sustained workload (64 steps back to back, ``clk`` at 889 ps, ``pclk`` at 10 ns, TT) the block draws 44.97 mW (45.89 mW in release 1.0). Of that, 24.7 mW is in the four SRAMs, an estimate from their typical Liberty view plus the 3 mW that the specification counts for each. Leakage is 0.57 mW at TT. The 614 hold buffers take 0.04 mW of the total, against 0.93 mW for the 8,296 of release 1.0. Power was not run at SS or FF.
+On the sustained workload (64 steps back to back, ``clk`` at 889 ps, ``pclk`` at 10 ns, TT) the block draws 45.21 mW (44.97 mW in release 1.1, 45.89 mW in release 1.0). Of that, 24.7 mW is in the four SRAMs, an estimate from their typical Liberty view plus the 3 mW that the specification counts for each. Leakage is 0.58 mW at TT. The 626 hold buffers take 0.05 mW of the total, and the spare cells 0.10 mW, with 0.08 mW more in the leaf buffers of far spare flops. Power was not run at SS or FF.
 
 The specification gives the block 2% of the supply for static IR drop on each rail, measured from its M9 pins. The block uses 0.92% on ``VDD`` and 0.82% on ``VSS``. The drops of the chip's grid and the block's add, so the chip's own grid must stay within what its total budget leaves after the block's 2%.
 
@@ -116,7 +116,7 @@ Spare cells
 
 The block carries 49 groups of spare cells (714 cells, 74 of them flip-flops, 77.7 um2) for metal-only changes after tape-out. The specification gives their mix and places. Every register lies within 20 um of a spare flip-flop. Control groups, with a second flip-flop, two OR4, an OR2, an AO221, an AOI22 and an OAI21, lie among the lanes' rounding units and beside the register block, where the first change is expected.
 
-Every spare is named ``spare_gNN_...`` and has the placement status FIRM. The gates, tie cells and tie nets are dont_touch. Each input is tied to its group's ``spare_gNN_low`` net, driven by ``spare_gNN_tie_low``, and each output is open. The group's ``spare_gNN_tie_high`` drives ``spare_gNN_high``, which no spare uses, for an ECO that needs a constant 1. An ECO takes a spare by moving its inputs from the tie net to the nets it needs and connecting its output. The spare flip-flops are clocked already, each from the nearest ungated leaf of the ``clk`` tree within 25 um, or else from the nearest gated leaf. ``scripts/spare_cells.tcl`` checks the spares of a database against their plan: count and area by cell, the 20 um rule, each spare at its planned place and FIRM, every input tied, no output loaded and every flop clock on the tree.
+Every spare is named ``spare_gNN_...`` and has the placement status FIRM. The gates, tie cells and tie nets are dont_touch. Each input is tied to its group's ``spare_gNN_low`` net, driven by ``spare_gNN_tie_low``, and each output is open. The group's ``spare_gNN_tie_high`` drives ``spare_gNN_high``, which no spare uses, for an ECO that needs a constant 1. An ECO takes a spare by moving its inputs from the tie net to the nets it needs and connecting its output. The spare flip-flops are clocked already, each from the nearest ungated leaf of the ``clk`` tree within 25 um (62 of them), or else from the nearest gated leaf (12). The 16 that lie more than 15 um from their leaf's nearest sink have a leaf buffer of their own (``clkbuf_spare_N``) and arrive up to 36 ps after the latest functional register at SS. ``scripts/spare_cells.tcl`` checks the spares of a database against their plan: count and area by cell, the 20 um rule, each spare at its planned place and FIRM, every input tied, no output loaded and every flop clock on the tree.
 
 ``make base BASE_COMMIT=COMMIT`` rebuilds the routed database of a release from its commit into a folder of its own (``build/base-COMMIT/sse_core/10_final.odb`` and ``.def``), which serves as the start of a metal-only ECO and of sign-off's frozen check.
 
@@ -157,7 +157,7 @@ Scan shift runs at 100 MHz on both clocks with ``scan_en`` high. The clock gates
      - 90
      - no
 
-A full load takes 1,005 shift cycles. From release 1.1 the flops of one clock leaf follow each other within a chain, so the order of flops along a chain differs from release 1.0, while each chain keeps its flops, length and inversion. Test patterns must be generated from the release 1.1 netlist. ``scripts/scan_shift.sh`` shifts a pattern through every chain of the final netlist and checks the lengths above.
+A full load takes 1,005 shift cycles. From release 1.1 the flops of one clock leaf follow each other within a chain, so the order of flops along a chain differs from release 1.0, while each chain keeps its flops, length and inversion. Test patterns must be generated from the netlist of the release in use. The 74 spare flip-flops of release 1.2 are on no chain. ``scripts/scan_shift.sh`` shifts a pattern through every chain of the final netlist and checks the lengths above.
 
 Open items
 ----------

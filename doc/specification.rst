@@ -304,4 +304,4 @@ Each group lies in one row. A column of groups runs up the middle of each channe
 
 The cells are named ``spare_gNN_FUNCTION_N`` (for example ``spare_g13_nand2_0``), and each group's tie cells ``spare_gNN_tie_low`` and ``spare_gNN_tie_high`` drive the nets ``spare_gNN_low`` and ``spare_gNN_high``. Every input of a group, the flip-flops' data inputs included, is tied to its ``spare_gNN_low`` net, and every output is left open. An ECO takes a spare by moving its inputs from the tie net to the nets that it needs, and leaves the tie cells for the other spares. The placement stage places the groups before legalization with the status FIRM, so that no later legalization moves them, and marks the gates, tie cells and tie nets dont_touch, so that no repair sizes or removes them. The flip-flops are not dont_touch, because the clock tree steps reconnect their clock pins.
 
-The spare flip-flops hang on the clock tree. A flop with a tied clock pin would be an unclocked register, which the constraint check refuses, and an ECO would then need a new clock wire to a leaf, which changes the leaf's load and skew after the block is signed off. Hung on the tree now, they cost their clock pins' power and are timed with the rest. They are taken off the tree while it is built, because as sinks of the tree builder they spread the ungated register tree over the whole die (71 leaves against 52), made it the deepest branch and removed the delay chain whose length balances it. Once the tree is built, each spare flop is hung on the nearest ungated leaf within 25 um, which serves the expected change, and otherwise on the nearest leaf behind a clock gate. An ECO that needs the free-running clock on such a flop moves its clock pin to an ungated leaf in metal. The spare flip-flops are plain flops and stay out of the scan chains.
+The spare flip-flops hang on the clock tree. A flop with a tied clock pin would be an unclocked register, which the constraint check refuses, and an ECO would then need a new clock wire to a leaf, which changes the leaf's load and skew after the block is signed off. Hung on the tree now, they cost their clock pins' power and are timed with the rest. They are taken off the tree while it is built, because as sinks of the tree builder they spread the ungated register tree over the whole die (71 leaves against 52), made it the deepest branch and removed the delay chain whose length balances it. Once the tree is built, each spare flop is hung on the nearest leaf net of the tree builder, an ungated one if it lies within 25 um, which serves the expected change, and otherwise one behind a clock gate. A spare flop more than 15 um from its leaf's nearest sink gets a leaf buffer of its own beside it, so that the long branch ends in the buffer's input and the flop's clock pin keeps a sharp edge. In release 1.2, 62 spare flops hang on ungated leaves and 12 on gated ones, and 16 have a buffer of their own. Those arrive up to 36 ps after the latest functional register at SS, which an ECO that uses them must time. An ECO that needs the free-running clock on a gated spare moves its clock pin to an ungated leaf in metal. The spare flip-flops are plain flops and stay out of the scan chains.

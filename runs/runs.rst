@@ -166,3 +166,43 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, 0 deck
      - 6,597
      - Release 1.1
+   * - Release 1.2 run 1: spare flops as sinks of the tree builder
+     - before 18a6f0f
+     - clock tree, stopped (no delay chain on the register tree)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.2
+   * - Release 1.2 run 2: spare flops hung on the nearest clock net after the tree
+     - before 18a6f0f
+     - sign-off, FAIL (clock slew 73.7 ps at a spare flop)
+     - +26.4
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router
+     - 6,675
+     - Release 1.2
+   * - Release 1.2 run 3: leaf nets only, leaf buffers for far spares, clean checkout
+     - 18a6f0f
+     - sign-off, PASS; hold +4.9 ps, under the 6 ps target
+     - +24.4
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 6,678
+     - Release 1.2
+   * - Release 1.2, clean checkout (port inputs keep 10 ps of hold in the ECO)
+     - b0973f2
+     - sign-off, PASS; --release PASS
+     - +24.4
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 router, 0 deck in four draws
+     - 6,678
+     - Release 1.2

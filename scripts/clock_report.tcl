@@ -20,11 +20,12 @@ puts [format "FIGURE utilization_pct %.1f" [expr {100.0 * $used / $core_area}]]
 
 # Late clock arrival at each register's active edge, per corner, in ps. Clock gates and the
 # SRAM clock pins are no registers here.
-proc register_latencies {clock} {
+proc register_latencies {clock {spares 0}} {
   set found {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set cell [get_name [[$pin instance] liberty_cell]]
     if {![is_flop $cell]} continue
+    if {[string match spare_* [get_full_name [$pin instance]]] != $spares} continue
     set edge [expr {[regexp {^(DFFL|SDFL|DLL)} $cell] ? "fall" : "rise"}]
     set vertex [lindex [$pin vertices] 0]
     set worst {}
@@ -64,5 +65,15 @@ foreach clock {clk pclk} {
     puts [format "FIGURE %s_skew_%s_ps %.1f" $clock $label [expr {$high - $low}]]
   }
 }
+# Spare flops carry no function, and those behind a leaf buffer of their own arrive late, so
+# they are reported apart.
+set by_corner [register_latencies clk 1]
+foreach {corner label} {slow ss fast ff} {
+  if {![dict exists $by_corner $corner]} { give_up "no spare flops timed at corner $corner" }
+  set values [dict get $by_corner $corner]
+  puts [format "FIGURE spare_latency_%s_min_ps %.1f" $label [tcl::mathfunc::min {*}$values]]
+  puts [format "FIGURE spare_latency_%s_max_ps %.1f" $label [tcl::mathfunc::max {*}$values]]
+}
+
 puts "note: late arrivals with the SDC derates; the specification sets no bound on these figures, so the check passes once all are measured"
 puts PASS
