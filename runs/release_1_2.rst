@@ -92,13 +92,13 @@ Commit b0973f2 was cloned afresh and built with an empty build folder, beside a 
    * - ``signoff run signoff/sse_core.toml --release``
      - exit 0: "SIGNOFF PASS sse_core: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults"
    * - ``signoff run signoff/sse_core.toml --record``
-     - RECORD_RESULT
+     - exit 0: "SIGNOFF PASS sse_core: 27 passed; not applicable: ..., record", which wrote the ``runs/signoff.csv`` committed with this record
    * - ``signoff run signoff/sse_core.toml --only drc --seed N``, N = 11, 12, 13
      - each exit 0 with the drc check passing on 84 of the 420 windows: 30,661, 30,707 and 30,041 markers, all in the 18 rules that stock blocks break too (30,219 in the default draw of the whole run)
    * - ``make base BASE_COMMIT=b0973f2``
      - exit 0: the routed DEF and database equal the release build's byte for byte (DEF sha256 7218102a...). The same held for commit 18a6f0f, between its clean build and its ``make base`` build
 
-The clone lies outside the project's workspace, so sign-off found no lock there, and ``signoff lock`` passed in the workspace on the same files. The structure check read no spare cell as a fault (no ``[[allow]]`` was needed), and equivalence passed with the spare flops in the netlist.
+CI (``.ci/run``, the README's ``make test``) passed in 14.3 minutes from a clean clone of the records commit with an empty HOME, beside the record run. The clone lies outside the project's workspace, so sign-off found no lock there, and ``signoff lock`` passed in the workspace on the same files. The structure check read no spare cell as a fault (no ``[[allow]]`` was needed), and equivalence passed with the spare flops in the netlist.
 
 Before and after
 ----------------

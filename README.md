@@ -62,7 +62,7 @@ The test command is
 
     make test
 
-It runs the model's checks, the MAC lane's unit bench (with its open clock gate that must be caught), the four-state reset simulation, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT, scan shift and spare cell checks on the placed database. It took 12.9 minutes from a clean checkout with an empty HOME on this machine (15 cores), beside a running flow. `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks, which took 69 minutes from a clean checkout of release 1.2, beside a second build. `make correlation` then times the final database under each stage's parasitics against the sign-off run. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list.
+It runs the model's checks, the MAC lane's unit bench (with its open clock gate that must be caught), the four-state reset simulation, `signoff` on the testbench (bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT, scan shift and spare cell checks on the placed database. It took 14.3 minutes from a clean checkout with an empty HOME on this machine (15 cores), beside a running sign-off. `make signoff` builds the block to GDS and runs the whole sign-off and the project's own checks, which took 69 minutes from a clean checkout of release 1.2, beside a second build. `make correlation` then times the final database under each stage's parasitics against the sign-off run. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list.
 
 The hand-off views are built and checked with
 
