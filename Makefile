@@ -38,7 +38,14 @@ define stage
 	$(OPENROAD) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
 endef
 
-$(BUILD)/hash/synth: $(RTL) $(DESIGN_JSON) $(SETUP) $(FLOW)/synth.tcl FORCE
+# Slow and fast views of the SRAM, estimated from the kit's typical view (scripts/sram_views.py)
+SRAM_VIEWS := $(BUILD)/sram_views
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)/factors.txt
+$(SRAM_VIEWS)/factors.txt: scripts/sram_views.py
+	python3 scripts/sram_views.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(SRAM_VIEWS)
+
+$(BUILD)/hash/synth: $(RTL) $(DESIGN_JSON) $(SETUP) $(FLOW)/synth.tcl $(SRAM_VIEWS)/factors.txt FORCE
 	$(content_hash)
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth
 	@mkdir -p $(BUILD)/logs
@@ -104,7 +111,8 @@ flow-ci: check-floorplan signoff-early
 check-floorplan: $(BUILD)/4_gplace.odb
 	CHECK_DB=$(BUILD)/4_gplace.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-SIGNOFF_CONFIG ?= signoff/$(DESIGN)_eco.toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_1g25.toml
+SIGNOFF_NAME   ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 signoff-early: $(BUILD)/4_gplace.odb
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(BUILD)/4_gplace.odb --out build/signoff-early
@@ -127,53 +135,11 @@ base:
 	$(MAKE) -C $(BASE_DIR)/source BUILD=$(abspath $(BASE_DIR))/$(DESIGN) $(abspath $(BASE_DIR))/$(DESIGN)/10_final.gds
 	sha256sum $(BASE_DIR)/$(DESIGN)/10_final.def | tee $(BASE_DIR)/$(DESIGN)/10_final.def.sha256
 
-# Release 1.3 adds STATUS.saturated by a metal-only ECO on the routed base of release 1.2. The
-# RTL and testbench in rtl/ and tb/ stay those of the base, so that the base rebuilds from them,
-# and the change is kept in eco/ as patches that are applied to a copy in build/eco/source. The
-# patched RTL is synthesized (and, for CI, placed) in build/eco/flow, and the ECO stage writes
-# the release's database to build/eco/sse_core.
-ECO_SOURCE   := build/eco/source
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_JSON     := eco/design.json
-ECO_FLOW     := build/eco/flow
-ECO_BUILD    := build/eco/$(DESIGN)
-BASE_RELEASE := b0973f2
-ECO_BASE     := build/base-$(BASE_RELEASE)/$(DESIGN)/10_final.odb
-ECO_TABLE    := flow/$(DESIGN)/metal_eco.tcl
-
-.PHONY: eco-source eco-synth eco-flow-checks metal-eco
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	mkdir -p $(ECO_SOURCE)/tests && cp -r tests/unit $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-
-eco-synth: eco-source
-	$(MAKE) BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_JSON) $(ECO_FLOW)/1_synth.v
-
-eco-flow-checks: eco-source
-	$(MAKE) BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_JSON) flow-ci placed-checks
-
-$(ECO_BASE):
-	$(MAKE) base BASE_COMMIT=$(BASE_RELEASE)
-
-metal-eco: $(ECO_BUILD)/10_final.gds
-
-$(ECO_BUILD)/hash/metal_eco: $(ECO_BASE) $(COMMON) $(FLOW)/metal_eco.tcl $(ECO_TABLE) FORCE
-	$(content_hash)
-$(ECO_BUILD)/10_final.odb: $(ECO_BUILD)/hash/metal_eco
-	@mkdir -p $(ECO_BUILD)/logs
-	BUILD=$(ECO_BUILD) METAL_ECO_BASE=$(ECO_BASE) METAL_ECO_TABLE=$(ECO_TABLE) $(OPENROAD) $(FLOW)/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_metal_eco.log
-$(ECO_BUILD)/10_final.gds: $(ECO_BUILD)/10_final.odb
-	$(PYTHON_EXE) $(FLOW)/stream_gds.py $(ECO_BUILD)/10_final.def $@ 2>&1 | tee $(ECO_BUILD)/logs/10_gds.log
-
 # Tests: the model, the lane, the bench through signoff, the flow through placement and the
 # project's own checks. This is the README's test command and what CI runs.
 .PHONY: test model-check unit-check bench-check four-state placed-checks signoff own-checks views
 
-test: model-check unit-check four-state bench-check eco-flow-checks
+test: model-check unit-check four-state bench-check flow-ci placed-checks
 
 model-check:
 	python3 model/test_model.py
@@ -182,10 +148,10 @@ model-check:
 unit-check:
 	bash tests/unit/run_mac_lane.sh
 
-four-state: eco-source
-	scripts/own_check.sh four_state bash scripts/four_state.sh $(ECO_SOURCE)
+four-state:
+	scripts/own_check.sh four_state bash scripts/four_state.sh .
 
-bench-check: eco-source
+bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-bench
 
 placed-checks: $(BUILD)/6_dplace.odb
@@ -197,27 +163,25 @@ placed-checks: $(BUILD)/6_dplace.odb
 # Sign-off: every stage to GDS, the whole signoff run and the project's own checks on the final
 # database. Every check runs even after a failure, and the target fails at the end if sign-off
 # ends in FAIL or ERROR or an own check fails that signoff/pending does not list.
-FINAL ?= $(ECO_BUILD)
-# the spare cell check learns from the ECO's table which spares it took
-SPARE_TABLE = $(if $(filter $(ECO_BUILD),$(FINAL)),ECO_TABLE=$(ECO_TABLE))
+FINAL ?= $(BUILD)
 
-signoff: $(FINAL)/10_final.gds eco-synth
+signoff: $(FINAL)/10_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
 	exit $$status
 
-own-checks: $(FINAL)/10_final.gds eco-source
+own-checks: $(FINAL)/10_final.gds
 	failed=""; \
-	scripts/own_check.sh four_state bash scripts/four_state.sh $(ECO_SOURCE) || failed="$$failed four_state"; \
+	scripts/own_check.sh four_state bash scripts/four_state.sh . || failed="$$failed four_state"; \
 	scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(FINAL)/10_final.odb || failed="$$failed scan_shift"; \
 	scripts/own_check.sh stage_balance env DB=$(FINAL)/10_final.odb $(OPENROAD) scripts/stage_balance.tcl || failed="$$failed stage_balance"; \
 	scripts/own_check.sh register_fanout env DB=$(FINAL)/10_final.odb $(OPENROAD) scripts/register_fanout.tcl || failed="$$failed register_fanout"; \
 	scripts/own_check.sh vt_share env DB=$(FINAL)/10_final.odb $(OPENROAD) scripts/vt_share.tcl || failed="$$failed vt_share"; \
 	scripts/own_check.sh clock_report env DB=$(FINAL)/10_final.odb $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report"; \
-	scripts/own_check.sh spare_cells env DB=$(FINAL)/10_final.odb SIGNOFF_POWER=$(SIGNOFF_RUN)/power/instances.tsv $(SPARE_TABLE) $(OPENROAD) scripts/spare_cells.tcl || failed="$$failed spare_cells"; \
-	scripts/own_check.sh hold_buffers env DB=$(FINAL)/10_final.odb SIGNOFF_POWER=$(SIGNOFF_RUN)/power/instances.tsv MAX_BUFFERS=2000 $(OPENROAD) scripts/hold_buffers.tcl || failed="$$failed hold_buffers"; \
+	scripts/own_check.sh spare_cells env DB=$(FINAL)/10_final.odb SIGNOFF_POWER=$(SIGNOFF_RUN)/power/instances.tsv $(OPENROAD) scripts/spare_cells.tcl || failed="$$failed spare_cells"; \
+	scripts/own_check.sh hold_buffers env DB=$(FINAL)/10_final.odb SIGNOFF_POWER=$(SIGNOFF_RUN)/power/instances.tsv MAX_BUFFERS=800 $(OPENROAD) scripts/hold_buffers.tcl || failed="$$failed hold_buffers"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Hand-off views: GDS, LEF, maximum and minimum Liberty and SPEF by corner, netlist and SDC
@@ -232,7 +196,7 @@ views: $(FINAL)/10_final.gds
 # Hand-off views read back against the final database and the sign-off run. Every comparison
 # runs, and the target fails at the end if any of them failed.
 VIEW_DIR    ?= $(FINAL)/views
-SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+SIGNOFF_RUN ?= build/signoff/$(SIGNOFF_NAME)
 VIEW_CHECKS ?= $(FINAL)/view_checks
 
 .PHONY: view-checks view-checks-self-test

@@ -17,7 +17,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
@@ -40,7 +40,8 @@
       "+test=staging",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 # sse_core functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
-set core_period 889
+set core_period 800
 set apb_period 10000
 
 # clocks

@@ -183,6 +183,8 @@ module sse_core #(
   logic [LANES-1:0]        result_valid_a;
   logic [LANES-1:0][23:0]  result_b;
   logic [LANES-1:0]        result_valid_b;
+  logic [LANES-1:0]        saturation_a;
+  logic [LANES-1:0]        saturation_b;
   logic                    state_write;
   logic [3:0]              state_index;
   logic [23:0]             state_read_data;
@@ -256,6 +258,11 @@ module sse_core #(
     .core_up         (core_up)
   );
 
+  // any rounding unit of either array saturated its result
+  logic saturation;
+
+  assign saturation = |{saturation_a, saturation_b};
+
   sse_regs u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -273,6 +280,7 @@ module sse_core #(
     .step_start       (step_start),
     .overrun          (overrun),
     .committed        (committed),
+    .saturation       (saturation),
     .table_write      (table_write),
     .select_write     (select_write),
     .table_entry      (table_entry),
@@ -375,7 +383,8 @@ module sse_core #(
       .acc_sum      (sum_a),
       .acc_carry    (carry_a),
       .result       (result_a[k]),
-      .result_valid (result_valid_a[k])
+      .result_valid (result_valid_a[k]),
+      .saturation   (saturation_a[k])
     );
 
     sse_mac_lane u_lane_b (
@@ -401,7 +410,8 @@ module sse_core #(
       .acc_sum      (sum_b),
       .acc_carry    (carry_b),
       .result       (result_b[k]),
-      .result_valid (result_valid_b[k])
+      .result_valid (result_valid_b[k]),
+      .saturation   (saturation_b[k])
     );
   end
 

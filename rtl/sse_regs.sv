@@ -24,6 +24,7 @@ module sse_regs (
   input  logic           step_start,
   input  logic           overrun,
   input  logic           committed,
+  input  logic           saturation,
 
   // lookup
   output logic           table_write,
@@ -281,11 +282,23 @@ module sse_regs (
     end
   end
 
+  // sticky saturation flag
+  // A saturation on the edge of a clearing write sets the flag, so that none is lost.
+  logic saturated_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated_q <= 1'b0;
+    end else begin
+      saturated_q <= saturation | (saturated_q & ~(status_write_q & data_q[4]));
+    end
+  end
+
   // read multiplexer
   logic [31:0] status_value;
   logic [31:0] read_value;
 
-  assign status_value = {28'b0, committed, miss, busy, idle};
+  assign status_value = {27'b0, saturated_q, committed, miss, busy, idle};
 
   // The selects are exclusive, so the multiplexer is a flat AND-OR.
   always_comb begin

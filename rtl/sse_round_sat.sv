@@ -10,7 +10,8 @@ module sse_round_sat (
   input  logic [47:0] acc_sum,
   input  logic [47:0] acc_carry,
   output logic [23:0] result,
-  output logic        result_valid
+  output logic        result_valid,
+  output logic        saturation
 );
 
   // carry-propagate add
@@ -69,7 +70,18 @@ module sse_round_sat (
     end
   end
 
+  // saturation report
+  // The overflow of the result being loaded is registered beside the result register and
+  // qualified by the valid flag in the next cycle, because it settles at the end of the period
+  // and has no time left to cross the die to the register block.
+  logic overflow_q;
+
+  always_ff @(posedge clk) begin
+    overflow_q <= overflow;
+  end
+
   assign result       = round_result_q;
   assign result_valid = round_valid_q;
+  assign saturation   = overflow_q & round_valid_q;
 
 endmodule

@@ -14,7 +14,7 @@ proc read_libraries {{corners ""}} {
   set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [concat [corner_libs [dict get $::corners $corner]] $::macro_libs] {
+    foreach lib [concat [corner_libs [dict get $::corners $corner]] [macro_libs_at [dict get $::corners $corner]]] {
       read_liberty -corner $corner $lib
     }
   }

@@ -38,14 +38,32 @@ proc corner_libs {corner {vts {}}} {
   return $libs
 }
 
-# The SRAM has a typical view only, used at every corner with a 10% derate in the SDC.
-set macro_libs [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
+# The kit gives the SRAM a typical view only. scripts/sram_views.py derives estimates of the
+# slow and fast corners from it, by the factor between the kit's own standard cells at those
+# corners, into the build folder (SRAM_VIEWS, else sram_views beside the build folder's stages).
+set sram_view_dir [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "$build_dir/sram_views"}]
+proc macro_libs_at {corner} {
+  set libs {}
+  foreach macro $::macro_masters {
+    switch -- $corner {
+      SS { set lib $::sram_view_dir/${macro}_slow.lib }
+      FF { set lib $::sram_view_dir/${macro}_fast.lib }
+      TT { set lib $::lib_dir/$macro.lib }
+      default { error "macro_libs_at: no view for corner $corner" }
+    }
+    if {![file exists $lib]} { error "macro_libs_at: $lib is missing (make sram-views)" }
+    lappend libs $lib
+  }
+  return $libs
+}
+# synthesis reads the slow views
+set macro_libs [lmap macro $macro_masters { string cat $sram_view_dir/${macro}_slow.lib }]
 
 # DFFHQx4 has no scan twin, and SDF and ICG cells enter only by scan insertion or the RTL.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # synthesis
-set clock_period_ps 889
+set clock_period_ps 800
 set abc_driver BUFx4_ASAP7_75t_L
 set abc_load_ff 3.9
 set tie_low {TIELOx1_ASAP7_75t_L L}

@@ -323,7 +323,7 @@ read_liberty -max {max_lib}
 read_liberty -min {min_lib}
 read_verilog {netlist}
 link_design pair_top
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group pclk

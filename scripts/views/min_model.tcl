@@ -13,7 +13,7 @@ foreach file [list $view_dir/$design.v $spef $max_model] {
 file delete -force $min_model
 
 suppress_message STA 1212
-foreach library [concat [corner_libs [dict get $corners $corner]] $macro_libs] { read_liberty $library }
+foreach library [concat [corner_libs [dict get $corners $corner]] [macro_libs_at [dict get $corners $corner]]] { read_liberty $library }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_verilog $view_dir/$design.v
@@ -22,7 +22,7 @@ link_design $design
 # clocks
 # As for the maximum model, edges start at the clock ports with no drive, uncertainty or
 # derate, so every arc counts from the block's clock pin.
-set periods {clk 889 pclk 10000}
+set periods {clk 800 pclk 10000}
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }

@@ -18,7 +18,7 @@ set ::env(SETUP) $root/flow/sse_core/setup.tcl
 source $::env(SETUP)
 
 suppress_message STA 1212
-foreach library [concat [corner_libs $::env(VIEW_CORNER)] $macro_libs] { read_liberty $library }
+foreach library [concat [corner_libs $::env(VIEW_CORNER)] [macro_libs_at $::env(VIEW_CORNER)]] { read_liberty $library }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_verilog $::env(VIEW_NETLIST)
@@ -27,7 +27,7 @@ link_design $design
 # clocks
 # Clock edges start at the clock ports with no drive, uncertainty or derate, because a model
 # arc counts from the block's clock pin and the top adds its own margins.
-set periods {clk 889 pclk 10000}
+set periods {clk 800 pclk 10000}
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }

@@ -26,7 +26,7 @@ source $::env(SETUP)
 # clock, so shift mode would leave every gated register untimed.
 set seq_dir [expr {[info exists ::env(SEQ_LIBERTY_DIR)] ? $::env(SEQ_LIBERTY_DIR) : ""}]
 set libraries {}
-foreach library [concat [corner_libs $corner] $macro_libs] {
+foreach library [concat [corner_libs $corner] [macro_libs_at $corner]] {
   if {$seq_dir ne "" && [string match *_SEQ_* [file tail $library]]} {
     set library $seq_dir/[string trimleft $library /]
     if {![file exists $library]} { give_up "no patched SEQ library $library" }

@@ -1,22 +1,11 @@
-# Sign-off configuration of release 1.3: the routed base of release 1.2 with the metal-only ECO
-# that adds STATUS.saturated, against the patched RTL
-include = "signoff/sse_core.limits.toml"
-name = "sse_core"
-design = "eco/design.json"
+# Sign-off configuration of the solver core, 1.25 GHz grade (release 2.0)
+include = "signoff/sse_core_1g25.limits.toml"
+design = "design.json"
 
 [files]
-synth = "build/eco/flow/1_synth.v"
-odb = "build/eco/sse_core/10_final.odb"
-gds = "build/eco/sse_core/10_final.gds"
-
-# The ECO takes spare cells by rewiring them on the signal metals alone (M1 to M7 and their
-# vias). The layers listed below are held to the base: M8, M9 and the vias to them carry only
-# power.
-[frozen]
-start = "build/base-b0973f2/sse_core/10_final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "metal-only functional ECO of release 1.3 on the routed base of release 1.2"
+synth = "build/sse_core/1_synth.v"
+odb = "build/sse_core/10_final.odb"
+gds = "build/sse_core/10_final.gds"
 
 [[mode]]
 name = "func"
@@ -37,10 +26,13 @@ output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# plain overwrite, X after a cycle with ce_in low; the kit's model ORs writes into the old word
+# plain overwrite, X after a cycle with ce_in low; the kit's model ORs writes into the old word.
+# The kit has a typical view only: the slow and fast views are estimates that
+# scripts/sram_views.py derives from it by the kit's own standard-cell factors (make sram-views).
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
+lib = { slow = "build/sse_core/sram_views/fakeram7_2048x39_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib", fast = "build/sse_core/sram_views/fakeram7_2048x39_fast.lib" }
 
 # scan chains are stitched after placement
 [[inserted]]
@@ -49,14 +41,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
 
-# area and power recovered from release 1.0 (7,157.9 um2 of cells, 45.89 mW on the workload)
+# Project goals of the 1.25 GHz grade: cell area with spares at most 5% over release 1.3's
+# 6,678.2 um2, and power on the sustained workload at 800 ps at most release 1.3's 45.21 mW
+# scaled to 1.25 GHz, plus 5%.
 [[goal]]
 figure = "cell_area_um2"
-max = 6700
+max = 7010
 
 [[goal]]
 figure = "power_mw"
-max = 45.88
+max = 52.7
 
 [power]
 mode = "func"
