@@ -68,6 +68,8 @@ proc open_database {db_file corners work {need_tree 0}} {
   if {$db_file eq "" || ![file exists $db_file]} { give_up "no database $db_file" }
   set ::env(SETUP) flow/sse_core/setup.tcl
   set ::env(BUILD) $work
+  # the SRAM's corner views lie beside the database's stages
+  if {![info exists ::env(SRAM_VIEWS)]} { set ::env(SRAM_VIEWS) [file join [file dirname $db_file] sram_views] }
   uplevel #0 {source flow/lib/common.tcl}
   set_thread_count 2
 

@@ -23,8 +23,13 @@ global_route -end_incremental
 
 write_stage 8_groute
 report_stage 8_groute
-# A trial that is judged at global route stops here (STOP_AFTER_GROUTE=1).
-if {[info exists ::env(STOP_AFTER_GROUTE)] && $::env(STOP_AFTER_GROUTE)} { exit 0 }
+# A trial that is judged at global route stops here (STOP_AFTER_GROUTE=1), with its setup
+# paths by class.
+if {[info exists ::env(STOP_AFTER_GROUTE)] && $::env(STOP_AFTER_GROUTE)} {
+  source [file dirname [info script]]/path_classes.tcl
+  report_path_classes $stage_dir/reports/8_groute_classes.txt slow
+  exit 0
+}
 detailed_route -output_drc $stage_dir/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations} { utl::warn FLW 60 "$violations routing violations left" }

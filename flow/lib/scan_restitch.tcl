@@ -7,15 +7,26 @@
 # routed clock in the median, and 31 of 3,442 had less than 12 ps of hold without buffers.
 set block [ord::get_db_block]
 
-proc scan_load {net} {
+# Repair may have put a buffer between a flop and the next scan input, so the walk follows
+# buffers. The restitch then joins each scan input to the flop's own output net.
+proc scan_load {net {depth 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { lappend loads [$iterm getInst] }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+    } elseif {$depth < 4 && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend loads {*}[scan_load [$output getNet] [expr {$depth + 1}]]
+      }
+    }
   }
   return $loads
 }
 
-proc chain_tail {net port} {
+proc chain_tail {net port {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -23,6 +34,10 @@ proc chain_tail {net port} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     foreach bterm [[$output getNet] getBTerms] {
       if {[$bterm getName] eq $port} { return $iterm }
+    }
+    if {$depth < 4 && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [chain_tail [$output getNet] $port [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
     }
   }
   return ""
