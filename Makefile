@@ -135,7 +135,7 @@ base:
 	$(MAKE) -C $(BASE_DIR)/source BUILD=$(abspath $(BASE_DIR))/$(DESIGN) $(abspath $(BASE_DIR))/$(DESIGN)/10_final.gds
 	sha256sum $(BASE_DIR)/$(DESIGN)/10_final.def | tee $(BASE_DIR)/$(DESIGN)/10_final.def.sha256
 
-# Tests: the model, the lane, the bench through signoff, the flow through placement and the
+# Tests: the model, the lane and round units, the bench through signoff, the flow through placement and the
 # project's own checks. This is the README's test command and what CI runs.
 .PHONY: test model-check unit-check bench-check four-state placed-checks signoff own-checks views
 
@@ -147,6 +147,7 @@ model-check:
 
 unit-check:
 	bash tests/unit/run_mac_lane.sh
+	bash tests/unit/run_round_sat.sh
 
 four-state:
 	scripts/own_check.sh four_state bash scripts/four_state.sh .

@@ -22,7 +22,7 @@ The testbench ``tb/sse_core_tb.sv`` was written from the interface document, apa
      - Every register's reset value and readback, both SRAM halves, unmapped addresses and read-only registers, ``prdata`` and ``pslverr`` outside ``pready``
    * - ``extremes``
      - extremes
-     - Saturation both ways in ``xg``, ``hh`` and ``x'``, rounding ties at -0.5, -1.5 and +0.5 LSB, the largest coefficients and states
+     - Saturation both ways in ``xg``, ``hh`` and ``x'``, rounding ties at -0.5, -1.5 and +0.5 LSB, the largest coefficients and states, then the round points of every rounding unit in both stages
    * - ``lookup``
      - lookup
      - Priority of overlapping entries, disabled entries, a catch-all entry, misses and the sticky miss bit
@@ -52,6 +52,38 @@ The testbench ``tb/sse_core_tb.sv`` was written from the interface document, apa
      - ``STATUS.saturated`` from release 1.3: every lane of both arrays saturated both ways, results exactly at 0x7FFFFF and 0x800000 that leave it clear, its set edge, clears before, on and after that edge, writes that leave it, ``presetn``, and ``rst_n`` between and in mid-step. ``pclk`` runs at exactly four ``clk`` periods.
 
 All eleven runs take about 4 s of simulation together in Verilator. In the mutation run of the closure pass (``signoff --only lock,design,bench,coverage,mutants``), coverage was 100% of lines (476 of 476) and of branches (177 of 177). The benches caught 29 of 30 of the mutants drawn over all modules and 20 of 20 in control logic, and one more mutant was proved equivalent and replaced in the draw.
+
+Round points
+~~~~~~~~~~~~
+
+The ``extremes`` case ends with 15 steps on a second topology (topology 14) that is loaded by the first block of its ``reload.hex``. Row i of ``xg`` and ``hh`` is ``x[i]`` plus or minus one source in the fraction bits, and row i of ``x'`` is ``hh[i]`` plus half of ``xg[i ^ 8]`` minus one LSB of another ``xg`` in the other half. In each step one half of the states lies at or near the limits, and the other half is set so that its ``xg`` is -1, 0 or 1. Each step reloads all 16 states, so its sums do not depend on the step before. The generator picks the steps from random candidates, the best of 200 each time, until each of the eight rounding units has seen the points below in stage 1 and in stage 2 (160 in all). It fails if any point is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Accumulator sum (without the 2^14 preload)
+   * - Largest sum at 0x7FFFFF, and one LSB past it
+     - (2^23 - 1) x 2^15 + 2^14 - 1, then + 2^14
+   * - Smallest sum at 0x800000, and one LSB past it
+     - -2^38 - 2^14, then -2^38 - 2^14 - 1
+   * - Rails
+     - Any sum that rounds outside the 24-bit range, each way
+   * - Ties
+     - Fraction bits exactly 2^14, above 0 and below 0
+   * - Signs
+     - A positive and a negative result
+
+The model's own test (``model/test_model.py``) checks the round function at the same points and checks that the generated case reaches all 160. With rounding changed to half down in a copy of the model, four of its twelve tests failed.
+
+Round unit testbench
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/sse_round_sat_tb.sv`` drives ``sse_round_sat`` through its ports alone and holds every cycle to ``sat24(((acc_sum + acc_carry) mod 2^48) >>> 15)``, with the sum taken as signed. It gives 133 directed values, each as six carry-save pairs: one row alone, a random split, and splits with one row at the top or bottom of the signed range or wrapping past 2^48. The values are the limits and one LSB past them, the ends of the 48-bit range, ties up to 14 whole values of both signs with one LSB either side, and small values of both signs. Each of ``load[4:1]`` is then raised alone to check that only its quarter of ``result`` changes (``load[1]`` for bits 5 to 0 up to ``load[4]`` for bits 23 to 18), and about 17,000 random pairs follow, with gaps and resets. ``result_valid`` must follow ``load[0]`` by one edge, and ``saturation`` must be high exactly when ``result_valid`` is and the value loaded was out of range. Where the five copies of ``load`` differ, ``saturation`` is checked only to be low when ``load[0]`` was. The unit acts on ``rst_n`` one edge late, so the bench puts no load in the first cycle after a reset. ``tests/unit/run_round_sat.sh`` runs it for seeds 1 to 3 in ``make unit-check`` and takes ``RTL_DIR`` to run it on another copy of the RTL.
+
+The MAC lane bench adds 114 directed rows that reach the same points through the products, the preload or both, and it now checks the round unit's ``saturation`` as well. Because it drives only the lane's inputs, these rows stay valid wherever the 48-bit add is split between S4 and the round stage.
+
+Both benches were run on broken copies of the round unit, each the unit wrapped so that its body is unchanged. The round unit bench failed on all four: rounding half down (one LSB taken off every value), ``saturation`` also raised at exactly 0x7FFFFF, ``load[1]`` and ``load[2]`` swapped, and rows added as signed values and clamped instead of wrapping. The lane bench failed on the first two.
 
 Saturated flag
 ~~~~~~~~~~~~~~

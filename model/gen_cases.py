@@ -507,7 +507,163 @@ def case_extremes():
     missing = wanted - seen
     if missing:
         raise sse.ModelError("extremes misses " + ", ".join(sorted(" ".join(item) for item in missing)))
+
+    add_round_points(case)
     return case
+
+
+# round points
+
+ROUND_TOPOLOGY = 14
+HIGH_LIMIT_SUM = (sse.STATE_MAX << sse.FRACTION_BITS) + sse.ROUND_HALF - 1
+LOW_LIMIT_SUM = (sse.STATE_MIN << sse.FRACTION_BITS) - sse.ROUND_HALF
+ROUND_POINTS = ("high rail", "low rail", "high limit", "low limit", "past high limit", "past low limit",
+                "tie above 0", "tie below 0", "positive", "negative")
+
+
+def round_points(acc):
+    """Names of the round and saturate points that one accumulator sum reaches."""
+    points = set()
+    overflow = sse.overflow(acc)
+    result = sse.reduce_sum(acc)
+    if overflow > 0:
+        points.add("high rail")
+    if overflow < 0:
+        points.add("low rail")
+    for name, value in (("high limit", HIGH_LIMIT_SUM), ("past high limit", HIGH_LIMIT_SUM + 1),
+                        ("low limit", LOW_LIMIT_SUM), ("past low limit", LOW_LIMIT_SUM - 1)):
+        if acc == value:
+            points.add(name)
+    if acc % (1 << sse.FRACTION_BITS) == sse.ROUND_HALF:
+        points.add("tie above 0" if acc > 0 else "tie below 0")
+    if result > 0:
+        points.add("positive")
+    if result < 0:
+        points.add("negative")
+    return points
+
+
+def round_coverage(traces):
+    """Set of (stage, array, lane, point) over the rounding units of the given steps."""
+    seen = set()
+    for trace in traces:
+        for stage in ("xg", "h", "x_next"):
+            for row, acc in enumerate(trace[stage][0]):
+                load, array, lane = sse.rounding_unit(stage, row)
+                stage_number = 1 if load < 4 else 2
+                for point in round_points(acc):
+                    seen.add((stage_number, array, lane, point))
+    return seen
+
+
+ROUND_WANTED = {(stage, array, lane, point) for stage in (1, 2) for array in (0, 1)
+                for lane in range(sse.LANES) for point in ROUND_POINTS}
+
+
+def round_topology():
+    """Matrices that give each row's sums from one state, one source and two xg values.
+
+    Row i of xg and h is x[i] plus or minus one source in its low 15 bits. Row i of x' is
+    hh[i] plus half of xg[i ^ 8] minus one LSB of xg in the other half, so that xg values of
+    -1, 0 and 1 there put x' on a tie or a limit while hh[i] is large.
+    """
+    one = 0x08000
+    m1, m2, m3 = zero_topology()
+    for row in range(sse.STATES):
+        sign = 1 if row < 8 else -1
+        index = row % 8
+        other_half = 8 if row < 8 else 0
+        m1[row][row] = one
+        m1[row][16 + index] = sign
+        m3[row][row] = one
+        m3[row][16 + (index + 4) % 8] = sign
+        m2[row][row ^ 8] = one // 2
+        m2[row][other_half + (index + 1) % 8] = -1
+    return m1, m2, m3
+
+
+def round_candidate(generator):
+    """States and sources of one step on the round topology.
+
+    One half of the rows is large (states at or near the limits), and the other half
+    gets states that bring its xg to -1, 0 or 1 for stage 2 of the large half.
+    """
+    large = generator.choice((0, 8))
+    sign = 1 if large == 0 else -1
+    fractions = (sse.ROUND_HALF - 1, sse.ROUND_HALF, -sse.ROUND_HALF, -sse.ROUND_HALF - 1)
+    states = [0] * sse.STATES
+    sources = [0] * sse.SOURCES
+    for index in range(8):
+        choice = generator.randrange(8)
+        if choice < 5:
+            fraction = generator.choice(fractions)
+        elif choice == 5:
+            fraction = generator.choice((sse.STATE_MAX, -sse.STATE_MAX))
+        else:
+            fraction = generator.randint(-(1 << 16), 1 << 16)
+        sources[index] = sign * fraction
+
+        choice = generator.randrange(8)
+        if choice < 3:
+            state = sse.STATE_MAX
+        elif choice < 6:
+            state = sse.STATE_MIN
+        elif choice == 6:
+            state = generator.randint(-40, 40)
+        else:
+            state = generator.randint(sse.STATE_MIN, sse.STATE_MAX)
+        states[large + index] = state
+
+        # the small row takes the same source with the other sign
+        offset = (sse.ROUND_HALF - fraction) >> sse.FRACTION_BITS
+        states[8 - large + index] = generator.choice((-1, 0, 1)) - offset
+    return states, sources
+
+
+def add_round_points(case):
+    """Steps on the round topology, picked until every rounding unit has seen every point
+    in both stages. Each step reloads the states, so that its sums do not depend on the last."""
+    generator = random.Random(0x20D)
+    matrices = round_topology()
+    trial = sse.SseModel()
+    for address, data in sse.topology_writes(ROUND_TOPOLOGY, *matrices):
+        trial.apb_write(address, data)
+    trial.apb_write(sse.TABLE_BASE + 8, ROUND_TOPOLOGY | (1 << 31))
+    trial.apb_write(sse.CTRL, 0)
+
+    def points_of(states, sources):
+        trial.x = list(states)
+        trial.active = list(sources)
+        trial.step(0)
+        return round_coverage([trial.trace])
+
+    seen = round_coverage(case.events)
+    chosen = []
+    while ROUND_WANTED - seen:
+        best = None
+        for _ in range(200):
+            states, sources = round_candidate(generator)
+            gain = len((points_of(states, sources) & ROUND_WANTED) - seen)
+            if best is None or gain > best[0]:
+                best = (gain, states, sources)
+        if best[0] == 0 or len(chosen) == 40:
+            break
+        chosen.append(best[1:])
+        seen |= points_of(*best[1:])
+
+    first = len(case.events)
+    for number, (states, sources) in enumerate(chosen):
+        case.begin_reload()
+        if number == 0:
+            case.load_topology(ROUND_TOPOLOGY, matrices, spare=lambda sram, word: word % 5)
+            case.set_entry(0, 0x5A5A5A, 0x000000, ROUND_TOPOLOGY)
+        case.set_states(states)
+        case.step(generator.randrange(1 << 16), pairs_of(sources, generator.sample(range(4), 4)))
+
+    missing = ROUND_WANTED - round_coverage(case.events[first:])
+    if missing:
+        raise sse.ModelError("extremes misses round points: " + ", ".join(
+            "stage %d %s%d %s" % (stage, "AB"[array], lane, point) for stage, array, lane, point in sorted(missing)))
 
 
 # lookup

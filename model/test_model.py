@@ -54,6 +54,52 @@ def test_saturation():
     assert sse.reduce_sum((sse.STATE_MIN << 15) - (1 << 15)) == sse.STATE_MIN
 
 
+def test_round_points():
+    high = sse.STATE_MAX << 15
+    low = sse.STATE_MIN << 15
+
+    # largest and smallest sums that round to a limit, and one LSB past each
+    assert sse.reduce_sum(high + (1 << 14) - 1) == sse.STATE_MAX
+    assert sse.overflow(high + (1 << 14) - 1) == 0
+    assert sse.reduce_sum(high + (1 << 14)) == sse.STATE_MAX
+    assert sse.overflow(high + (1 << 14)) == 1
+    assert sse.reduce_sum(low - (1 << 14)) == sse.STATE_MIN
+    assert sse.overflow(low - (1 << 14)) == 0
+    assert sse.reduce_sum(low - (1 << 14) - 1) == sse.STATE_MIN
+    assert sse.overflow(low - (1 << 14) - 1) == -1
+
+    # rails at the ends of the 48-bit range
+    assert sse.reduce_sum(sse.ACC_MAX) == sse.STATE_MAX
+    assert sse.overflow(sse.ACC_MAX) == 1
+    assert sse.reduce_sum(sse.ACC_MIN) == sse.STATE_MIN
+    assert sse.overflow(sse.ACC_MIN) == -1
+
+    # ties go up on both sides of 0
+    for whole in (0, 1, 2, 1000, sse.STATE_MAX - 1):
+        assert sse.reduce_sum((whole << 15) + (1 << 14)) == whole + 1
+        assert sse.reduce_sum(-(whole << 15) - (1 << 14)) == -whole
+        assert sse.reduce_sum((whole << 15) + (1 << 14) - 1) == whole
+        assert sse.reduce_sum(-(whole << 15) - (1 << 14) - 1) == -whole - 1
+    assert sse.reduce_sum(low + (1 << 14)) == sse.STATE_MIN + 1
+
+
+def test_round_point_cases():
+    import gen_cases
+
+    assert gen_cases.round_points(gen_cases.HIGH_LIMIT_SUM) == {"high limit", "positive"}
+    assert gen_cases.round_points(gen_cases.HIGH_LIMIT_SUM + 1) == {"past high limit", "high rail", "tie above 0",
+                                                                    "positive"}
+    assert gen_cases.round_points(gen_cases.LOW_LIMIT_SUM) == {"low limit", "tie below 0", "negative"}
+    assert gen_cases.round_points(gen_cases.LOW_LIMIT_SUM - 1) == {"past low limit", "low rail", "negative"}
+    assert gen_cases.round_points(-1 << 14) == {"tie below 0"}
+    assert gen_cases.round_points(-3 << 14) == {"tie below 0", "negative"}
+
+    # every point in every rounding unit, in both stages
+    case = gen_cases.case_extremes()
+    assert gen_cases.round_coverage(case.events) >= gen_cases.ROUND_WANTED
+    assert len(gen_cases.ROUND_WANTED) == 2 * 2 * sse.LANES * len(gen_cases.ROUND_POINTS)
+
+
 def test_step_arithmetic():
     m1, m2, m3 = zero_topology()
 

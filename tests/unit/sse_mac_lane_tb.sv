@@ -36,6 +36,7 @@ module sse_mac_lane_tb;
     longint      due;
     longint      acc;
     logic [23:0] result;
+    logic        saturated;
   } expect_t;
 
   // dut and round stage
@@ -55,6 +56,7 @@ module sse_mac_lane_tb;
   logic        acc_done;
   logic [23:0] result;
   logic        result_valid;
+  logic        saturation;
 
   sse_mac_lane dut (
     .clk       (clk),
@@ -82,7 +84,8 @@ module sse_mac_lane_tb;
     .acc_sum      (acc_sum),
     .acc_carry    (acc_carry),
     .result       (result),
-    .result_valid (result_valid)
+    .result_valid (result_valid),
+    .saturation   (saturation)
   );
 
   // clock and edge count
@@ -122,6 +125,12 @@ module sse_mac_lane_tb;
       return 24'h80_0000;
     end
     return shifted[23:0];
+  endfunction
+
+  function automatic logic overflows(longint acc);
+    longint shifted;
+    shifted = acc >>> 15;
+    return shifted > OPERAND_MAX || shifted < OPERAND_MIN;
   endfunction
 
   // plan building
@@ -297,6 +306,44 @@ module sse_mac_lane_tb;
     add_uniform_row(4, -3, OPERAND_MAX, 1'b1, -2);
   endtask
 
+  // Limits, one LSB past them and ties, reached through the products, through the
+  // preload and through both, so that any split of the add between S4 and the round
+  // stage sees them.
+  task automatic build_round_points();
+    localparam int ONE = 1 << 15;
+    int wholes [$];
+
+    // largest sum at 0x7FFFFF, smallest at 0x800000, and one LSB past each
+    add_row('{ONE, HALF - 1}, '{OPERAND_MAX, 1}, 1'b0, 0);
+    add_row('{ONE, HALF}, '{OPERAND_MAX, 1}, 1'b0, 0);
+    add_row('{ONE, -HALF}, '{OPERAND_MIN, 1}, 1'b0, 0);
+    add_row('{ONE, -HALF - 1}, '{OPERAND_MIN, 1}, 1'b0, 0);
+    add_row('{1, -ONE}, '{HALF - 1, -OPERAND_MAX}, 1'b0, 0);
+    add_row('{1, -ONE}, '{HALF, -OPERAND_MAX}, 1'b0, 0);
+    add_row('{-1, -ONE}, '{-(HALF - 1), OPERAND_MIN + 1}, 1'b0, 0);
+    add_row('{-1, -ONE}, '{-HALF, OPERAND_MIN + 1}, 1'b0, 0);
+    add_row('{-ONE, 1, ONE}, '{5, -HALF, OPERAND_MIN + 5}, 1'b0, 0);
+    add_row('{ONE, -1, -ONE}, '{OPERAND_MIN + 5, HALF + 1, 5}, 1'b0, 0);
+    add_row('{2, 3, HALF}, '{-5, 3, 1}, 1'b1, OPERAND_MAX);
+    add_row('{2, 3, HALF}, '{-3, 2, 1}, 1'b1, OPERAND_MAX);
+    add_row('{-2, HALF, 3}, '{3, -1, 2}, 1'b1, OPERAND_MIN);
+    add_row('{-2, HALF, 5}, '{3, -1, 1}, 1'b1, OPERAND_MIN);
+    add_row('{COEF_MAX, -COEF_MAX}, '{OPERAND_MAX, OPERAND_MAX}, 1'b1, OPERAND_MAX);
+    add_row('{COEF_MIN, -COEF_MAX}, '{OPERAND_MIN, OPERAND_MIN + 1}, 1'b1, OPERAND_MIN);
+
+    // ties of both signs go up, one LSB below them goes down
+    wholes = '{0, 1, 2, 7, 4095, 1 << 22, OPERAND_MAX - 1, -1, -2, -3, -8, -4096, -(1 << 22), OPERAND_MIN};
+    foreach (wholes[i]) begin
+      add_row('{ONE, HALF}, '{wholes[i], 1}, 1'b0, 0);
+      add_row('{ONE, HALF - 1}, '{wholes[i], 1}, 1'b0, 0);
+      add_row('{HALF, ONE}, '{-1, wholes[i]}, 1'b0, 0);
+      add_single(HALF, 1, 1'b1, wholes[i]);
+      add_single(-HALF, 1, 1'b1, wholes[i]);
+      add_single(-HALF - 1, 1, 1'b1, wholes[i]);
+      add_uniform_row(ROW_WORDS_MAX, 1 << 10, wholes[i] / 16 + 1, 1'b1, -wholes[i] / 2);
+    end
+  endtask
+
   task automatic build_random();
     for (int r = 0; r < RANDOM_ROWS; r++) begin
       add_random_row();
@@ -350,11 +397,15 @@ module sse_mac_lane_tb;
         fail("result_valid missing");
       end else if (result !== e.result) begin
         fail($sformatf("result %h, expected %h (accumulator %0d)", result, e.result, e.acc));
+      end else if (saturation !== e.saturated) begin
+        fail($sformatf("saturation %b, expected %b (accumulator %0d)", saturation, e.saturated, e.acc));
       end else begin
         passed++;
       end
     end else if (result_valid) begin
       fail("result_valid without a row");
+    end else if (saturation) begin
+      fail("saturation without a result");
     end
   endfunction
 
@@ -473,6 +524,7 @@ module sse_mac_lane_tb;
 
     add_gap(RESET, 3);
     build_directed();
+    build_round_points();
     build_random();
     add_gap(IDLE, 8);
 
@@ -498,6 +550,7 @@ module sse_mac_lane_tb;
         e.due    = edge_count + 5;
         e.acc    = c.acc;
         e.result = c.result;
+        e.saturated = overflows(c.acc);
         pending.push_back(e);
       end
       drive(c);
