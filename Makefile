@@ -199,12 +199,15 @@ views: $(FINAL)/10_final.gds
 VIEW_DIR    ?= $(FINAL)/views
 SIGNOFF_RUN ?= build/signoff/$(SIGNOFF_NAME)
 VIEW_CHECKS ?= $(FINAL)/view_checks
+# Pins of release 1.3's abstract LEF, which every grade keeps
+LEF_PINS    := tests/cases/views/release_1_3_pins.tsv
 
 .PHONY: view-checks view-checks-self-test
 
 view-checks:
 	failed=""; \
 	openroad -python -no_splash -exit scripts/views/check_lef.py --design $(DESIGN) --lef $(VIEW_DIR)/$(DESIGN).lef --db $(FINAL)/10_final.odb || failed="$$failed lef"; \
+	python3 scripts/views/lef_pins.py --design $(DESIGN) --lef $(VIEW_DIR)/$(DESIGN).lef --reference $(LEF_PINS) || failed="$$failed lef_pins"; \
 	$(PYTHON_EXE) scripts/views/check_gds.py --design $(DESIGN) --gds $(VIEW_DIR)/$(DESIGN).gds --lef $(VIEW_DIR)/$(DESIGN).lef --db $(FINAL)/10_final.odb || failed="$$failed gds"; \
 	python3 scripts/views/check_timing.py --design $(DESIGN) --views $(VIEW_DIR) --signoff $(SIGNOFF_RUN) --out $(VIEW_CHECKS) --jobs 2 || failed="$$failed timing"; \
 	python3 scripts/views/check_liberty.py --design $(DESIGN) --views $(VIEW_DIR) --out $(VIEW_CHECKS) --jobs 2 || failed="$$failed liberty"; \
@@ -213,6 +216,7 @@ view-checks:
 # Each view check must pass the views as written and fail a spoiled copy.
 view-checks-self-test:
 	openroad -python -no_splash -exit scripts/views/check_lef.py --self-test --design $(DESIGN) --lef $(VIEW_DIR)/$(DESIGN).lef --db $(FINAL)/10_final.odb
+	python3 scripts/views/lef_pins.py --self-test --design $(DESIGN) --lef $(VIEW_DIR)/$(DESIGN).lef --reference $(LEF_PINS)
 	$(PYTHON_EXE) scripts/views/check_gds.py --self-test --design $(DESIGN) --gds $(VIEW_DIR)/$(DESIGN).gds --lef $(VIEW_DIR)/$(DESIGN).lef --db $(FINAL)/10_final.odb
 	python3 scripts/views/check_timing.py --self-test --design $(DESIGN) --views $(VIEW_DIR) --signoff $(SIGNOFF_RUN) --out $(VIEW_CHECKS)
 	python3 scripts/views/check_liberty.py --self-test --design $(DESIGN) --views $(VIEW_DIR) --out $(VIEW_CHECKS)
