@@ -87,3 +87,23 @@ The plan was reviewed before design work by reading it against the requirements,
      - minor
      - The flag enters the response register's next value in the access cycle like the other bits, so a read returns the flag as it stood before that edge, and the next read returns the new value.
      - Bench run ``saturation``: reads that straddle every set edge
+   * - G1
+     - 1.25 GHz grade: a step-interface input has 222 ps inside the block at SS, and must still meet hold at FF with 6 ps kept for the chip. Release 1.2's routed layout timed at 800 ps missed setup on ``step_gate[1]`` by 50.5 ps, with its register clocked 19.5 ps before the mean arrival and a long wire in front of it, and release 1.3 needed 98 hold buffers on the step inputs.
+     - serious
+     - The step registers are placed next to their pins, and the input registers' clock is timed so that both checks fit (runs record "1.25 GHz grade").
+     - Sign-off timing of the step ports at SS and FF in both modes; ``scripts/hold_buffers.tcl`` counts the step interface's hold buffers apart
+   * - G2
+     - 1.25 GHz grade: the restructured round stage decides overflow and the sign before the carry into bit 38 is known. A wrong choice for one value of that carry would pass every case that does not reach it, such as results exactly at 2^23 - 1 or -2^23 whose sum carries into bit 38, or ties whose half rounds across it.
+     - serious
+     - The old and new units are proved equivalent for every input pair. The model and the case generator add both rails, both exact limits and one LSB beyond, ties of both signs and both signs in every lane.
+     - Bench run ``extremes`` (160 round targets); the round unit's testbench (limits, ties, carry-save rows that wrap); sign-off ``rtl`` and ``equiv``
+   * - G3
+     - 1.25 GHz grade: the SRAM has a typical view only, which at SS gives 218 ps from clock to output where the kit's own cells are 35% slower, so an S1 path or an SRAM write could pass in the flow and fail on silicon.
+     - serious
+     - Slow and fast views are estimated from the typical one by the kit's own standard-cell factors (``scripts/sram_views.py``), used by the flow and sign-off, still with the 10% derate.
+     - Sign-off timing with the derived views; the SRAM read and write classes of ``flow/lib/path_classes.tcl``
+   * - G4
+     - 1.25 GHz grade: scan shift must stay at 100 MHz on both clocks. A shift constraint that took the new core period would time the chains at 800 ps and fill them with hold and setup repair they do not need.
+     - minor
+     - The shift mode keeps both clocks at 10 ns. Only the bound on crossings and reset inputs follows the core period.
+     - Sign-off timing of the ``shift`` mode; ``scripts/scan_shift.sh``

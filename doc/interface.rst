@@ -20,7 +20,7 @@ Ports
      - 1
      - 
      - west
-     - Core clock, 889 ps
+     - Core clock, 800 ps
    * - ``rst_n``
      - in
      - 1
@@ -379,6 +379,37 @@ Each array has four lanes, and lane k of an array computes row 4g + k of row gro
      - M2[8 + 4g + k][c]
 
 For example, M1[5][2] of topology 3 belongs to row group 1 and lane 1 of array A. It is stored in SRAM A0, bits [35:18], at word 24 + 2 = 26, which is address {3, 26} = 0x19A. Its APB addresses are 0x10CD0 for bits [31:0] and 0x10CD4 for bits [38:32].
+
+Clock and port budgets
+----------------------
+
+``clk`` runs at 800 ps (1.25 GHz) in functional mode and ``pclk`` at 10 ns. Both run at 10 ns in scan shift. Each port's budget is the time that the chip takes outside the block, counted from the mean arrival of the block's clock at its registers, and it is the same absolute time as for the 1.125 GHz grade of release 1.3. The uncertainty is 27 ps for setup and 8 ps for hold, and at least 6 ps of hold is left at every port for the chip's flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block (in and out)
+     - Inside the block
+   * - ``step_strobe``, ``step_gate``, ``step_state_*``
+     - ``clk``
+     - 578 ps
+     - 222 ps
+   * - ``src_valid``, ``src_data``, ``src_ready``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - APB (``psel`` to ``pslverr``)
+     - ``pclk``
+     - 4.0 ns
+     - 6.0 ns
+   * - Every port in scan shift
+     - both, at 10 ns
+     - 4.0 ns
+     - 6.0 ns
+
+``rst_n`` and ``presetn`` are asynchronous. Their paths into the synchronizers, and the handshake between the clocks, are bounded to one ``clk`` period (800 ps).
 
 Clocks and resets
 -----------------

@@ -1,7 +1,7 @@
 Kamnik-SSE solver core specification
 ====================================
 
-The solver core ``sse_core`` advances a switched linear network of up to 16 states and 8 sources by one TR-BDF2 step each time the chip's timing unit strobes it. The simulator chip carries four such cores, one for each simulated converter. This block is one of them, built as a flat ASAP7 macro that runs at 1.125 GHz (889 ps) and holds four ``fakeram7_2048x39`` SRAMs for the coefficients. What the block shows at its ports and registers is given in the interface document (Interface of sse_core), which is the reference for verification.
+The solver core ``sse_core`` advances a switched linear network of up to 16 states and 8 sources by one TR-BDF2 step each time the chip's timing unit strobes it. The simulator chip carries four such cores, one for each simulated converter. This block is one of them, built as a flat ASAP7 macro that runs at 1.25 GHz (800 ps) and holds four ``fakeram7_2048x39`` SRAMs for the coefficients. What the block shows at its ports and registers is given in the interface document (Interface of sse_core), which is the reference for verification.
 
 Function
 --------
@@ -46,7 +46,7 @@ Units
    * - ``sse_mac_lane`` (x 8)
      - Four-stage 24 x 18 multiply-accumulate with a carry-save accumulator
    * - ``sse_round_sat`` (x 8)
-     - 48-bit carry-propagate add, shift and saturation, one for each lane, and from release 1.3 its registered overflow report
+     - 48-bit carry-propagate add, shift and saturation, one for each lane, with its registered overflow report
    * - ``sse_apb_bridge``
      - APB3 slave in ``pclk`` and the request and acknowledge handshake
    * - ``sse_regs``
@@ -66,7 +66,7 @@ Memories
 
 The coefficient SRAMs are ``u_coef_a0`` and ``u_coef_a1`` for array A and ``u_coef_b0`` and ``u_coef_b1`` for array B. The packing of coefficients into words and the APB window are given in the interface document. The macro has one write enable and no bit mask, so a word is written whole. The APB side writes it in two halves, and the first half waits in a staging register in ``clk`` logic, tagged with its SRAM and word, until the matching second half arrives.
 
-The macro's Liberty view is typical-only (218 ps from clock to output, 50 ps setup and hold). Sign-off derates it by 10%, and every timing figure that rests on it is an estimate. The kit's behavioural model ORs each write into the old word and reads never-written words as X, which would hide a bridge that writes one half with zeros in the other. The project therefore uses its own model of the macro (plain overwrite, X on the output after a cycle with ``ce_in`` low), and the sign-off configuration names it as the macro's model. Because the output is X whenever ``ce_in`` was low, read data is used only in the cycle after a read.
+The kit gives the macro a typical Liberty view only (218 ps from clock to output, 50 ps setup and hold). We estimate its slow and fast views from it by the factor that the kit's own LVT inverters and buffers show between the corners: the median of their delay tables is 1.352 times the typical value at SS and 0.771 times at FF. ``scripts/sram_views.py`` writes these views into the build folder, scaling every delay, transition and setup table and the minimum period, and keeping each hold requirement at no less than its typical 50 ps. The slow view thus gives 295 ps from clock to output and 68 ps of setup, and the fast view 168 ps and 50 ps of hold. The flow and sign-off time the macro with these views, still derated by 10% rather than the 5% of the standard cells, and every figure that rests on them is an estimate. The kit's behavioural model ORs each write into the old word and reads never-written words as X, which would hide a bridge that writes one half with zeros in the other. The project therefore uses its own model of the macro (plain overwrite, X on the output after a cycle with ``ce_in`` low), and the sign-off configuration names it as the macro's model. Because the output is X whenever ``ce_in`` was low, read data is used only in the cycle after a read.
 
 Step schedule
 -------------
@@ -116,7 +116,7 @@ A step therefore takes 141 cycles (125 ns) against the bound of 151. Stage 2 may
 Pipeline and stage budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The MAC is fixed at four stages, from the operand registers (S1) to the accumulator (S4). At SS, 0.63 V and 100 C, with the 5% OCV derate and 27 ps of setup uncertainty, a register-to-register path keeps about 720 ps for logic once the clock-to-output time and the setup of a scan flip-flop are paid. The worst slacks of the four stages must lie within 10% of the period (89 ps) of one another. S1 is fixed by the SRAM read, about 240 ps with the derate and some 300 ps with the wire to the lane and the setup, so each of S2 to S4 should carry about 300 to 380 ps.
+The MAC is fixed at four stages, from the operand registers (S1) to the accumulator (S4). At SS, 0.63 V and 100 C, with the 5% OCV derate and 27 ps of setup uncertainty, a register-to-register path keeps about 640 ps for logic once the clock-to-output time and the setup of a scan flip-flop are paid. The worst slacks of the four stages must lie within 10% of the period (80 ps) of one another. S1 is fixed by the SRAM read, about 325 ps at SS with the derived slow view and its derate and some 390 ps with the wire to the lane and the setup, so each of S2 to S4 should carry about 300 to 400 ps.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - ``clk``
-     - 0.889 ns
+     - 0.800 ns
      - 10 ns
      - Everything but the APB slave
    * - ``pclk``
@@ -166,7 +166,7 @@ The two clocks are asynchronous. The only crossings are the handshake (request, 
 Port budgets
 ~~~~~~~~~~~~
 
-The step interface comes from the chip's timing unit on the far side of the die, which takes 578 ps of the 889 ps period in each direction. The port budgets count from the mean clock arrival at the block's registers, so the clock tree's insertion delay is not charged to the ports as long as the port registers sit near the mean arrival. That leaves 889 - 578 - 27 = 284 ps for the pin-to-register path at the inputs, and for clock to output and the output buffer at the outputs. The step inputs are therefore registered next to their pins with nothing but a buffer between, the lookup starts from those registers, and the outputs come straight from registers next to their pins. The source stream has 400 ps outside the block and APB 4.0 ns.
+The step interface comes from the chip's timing unit on the far side of the die, which takes 578 ps of the 800 ps period in each direction. The port budgets count from the mean clock arrival at the block's registers, so the clock tree's insertion delay is not charged to the ports as long as the port registers sit near the mean arrival. That leaves 800 - 578 - 27 = 195 ps for the pin-to-register path at the inputs, and for clock to output and the output buffer at the outputs. The step inputs are therefore registered next to their pins with nothing but a buffer between, the lookup starts from those registers, and the outputs come straight from registers next to their pins. The source stream has 400 ps outside the block and APB 4.0 ns.
 
 Size
 ----
@@ -331,3 +331,42 @@ The overflow is registered beside the result register because it settles at the 
 The layout builds each term from the nets that the base already has. Synthesis merged the overflow into the saturation multiplexers as two signals, the sum's top ten bits all ones and all zeros, each buffered to the 24 result bits, so the overflow is the NOR of the two buffered nets. The valid flags, the ``STATUS`` write strobe and bit 4 of the write data are read from their registers' inverted outputs. Bit 4 of the read data enters the response register's next value through an AO21. Its term takes the access cycle, the ``STATUS`` select and the flag, and it is gated off in the SRAM read cycle, because the response register's multiplexer gives that cycle priority. The two then agree in every state of the one-hot serve register, not only in those that it reaches, which the equivalence check needs. The integration notes list the spare cells taken and the nets that they read.
 
 The nine new flip-flops are spare flip-flops and stay out of the scan chains. Scan cannot set or observe them, so the stuck-at faults of the added logic and of the inputs that it adds to base nets are left to functional patterns. The base logic keeps its scan coverage, since every tapped net still reaches its own scanned loads.
+
+1.25 GHz grade (release 2.0)
+----------------------------
+
+Release 2.0 is the same block with the core clock at 800 ps, so that a chip can take it in place of release 1.3, which stays the 1.125 GHz grade. The grade keeps the outline (194.4 x 199.53 um), the pins with their layers, shapes and order, the cycle timing of the step interface (first state beat on E137, busy for 140 edges, the rounding units loading on E30, 54, 78, 102, 118 and 134, 141 cycles a step), the register map with ``STATUS.saturated``, the spare cells and the scan chains. The budgets outside the block keep their absolute times, because the wires across the die do not get faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz grade (release 1.3)
+     - 1.25 GHz grade (release 2.0)
+   * - ``clk`` period at SS
+     - 889 ps
+     - 800 ps
+   * - Step interface, inside the block
+     - 311 ps
+     - 222 ps
+   * - Source stream, inside the block
+     - 489 ps
+     - 400 ps
+   * - APB on ``pclk`` (10 ns), inside the block
+     - 6.0 ns
+     - 6.0 ns
+   * - Crossings and reset inputs, bound
+     - 889 ps
+     - 800 ps
+   * - MAC stage balance bar
+     - 88.9 ps
+     - 80.0 ps
+   * - SRAM timing views
+     - typical view at every corner
+     - slow and fast views estimated from the typical one
+   * - Saturation flag
+     - metal-only ECO on release 1.2
+     - ordinary registers of the netlist, on a scan chain
+
+The saturation flag of release 1.3 is part of the RTL from this grade on, so its flip-flops are placed, clocked and scanned like any other. In the round stage the 48-bit carry-propagate add was the block's worst path. The unit now resolves only bits 37 to 0 with the Kogge-Stone prefix, and decides overflow and the sign from the top ten bits of the carry-save pair twice, once for each value of the carry into bit 38, which then selects the result. Each decision needs no carry chain, since every bit's carry in and out follow from its own inputs and the value expected. Every result stays bit-exact, and the old and new units were proved equivalent for every input pair.
+

@@ -115,7 +115,7 @@ The project's own checks, each run by ``make test`` or ``make signoff``:
    * - ``scripts/scan_shift.sh``
      - A pattern shifted through every chain of the netlist arrives after exactly the chain's length
    * - ``scripts/stage_balance.tcl``
-     - Worst slacks of the four MAC stages within 88.9 ps of one another
+     - Worst slacks of the four MAC stages within 10% of the period (80.0 ps) of one another
    * - ``scripts/register_fanout.tcl``
      - No datapath register drives more than 24 loads, clones named
    * - ``scripts/vt_share.tcl``
