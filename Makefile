@@ -61,7 +61,7 @@ $(BUILD)/hash/scan: $(BUILD)/2_floorplan.odb $(COMMON) $(FLOW)/scan_replace.tcl 
 $(BUILD)/3_scan.odb: $(BUILD)/hash/scan
 	$(call stage,$(FLOW)/scan_replace.tcl,3_scan)
 
-$(BUILD)/hash/gplace: $(BUILD)/3_scan.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl FORCE
+$(BUILD)/hash/gplace: $(BUILD)/3_scan.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl $(wildcard flow/$(DESIGN)/preplace.tcl) FORCE
 	$(content_hash)
 $(BUILD)/4_gplace.odb: $(BUILD)/hash/gplace
 	$(call stage,$(FLOW)/global_place.tcl,4_gplace)
