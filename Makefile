@@ -76,7 +76,7 @@ $(BUILD)/hash/dplace: $(BUILD)/5_resize.odb $(COMMON) $(FLOW)/detail_place.tcl $
 $(BUILD)/6_dplace.odb: $(BUILD)/hash/dplace
 	$(call stage,$(FLOW)/detail_place.tcl,6_dplace)
 
-$(BUILD)/hash/cts: $(BUILD)/6_dplace.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/spare_clocks.tcl flow/$(DESIGN)/spares.tcl $(FLOW)/scan_restitch.tcl $(FLOW)/clock_balance.tcl flow/$(DESIGN)/clock.tcl FORCE
+$(BUILD)/hash/cts: $(BUILD)/6_dplace.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/spare_clocks.tcl flow/$(DESIGN)/spares.tcl $(FLOW)/scan_restitch.tcl $(FLOW)/clock_balance.tcl flow/$(DESIGN)/clock.tcl $(wildcard flow/$(DESIGN)/clock_edits.tcl) FORCE
 	$(content_hash)
 $(BUILD)/7_cts.odb: $(BUILD)/hash/cts
 	$(call stage,$(FLOW)/cts.tcl,7_cts)

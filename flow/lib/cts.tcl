@@ -40,6 +40,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 40 "clock tree: $leafed registers far from their trunk driver got a leaf buffer"
+set clock_edits_file [file dirname $::env(SETUP)]/clock_edits.tcl
+if {[file exists $clock_edits_file]} { source $clock_edits_file }
 spare_clocks_hang [ord::get_db_block]
 source [file dirname [info script]]/scan_restitch.tcl
 
