@@ -104,10 +104,11 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.62
-# Output registers that are moved next to their pins after global placement. The step
-# interface keeps 222 ps of the period inside the block, and global placement left some beat
-# registers 87 um from their pins (runs record "1.25 GHz grade").
-set pinned_output_ports {step_state_data* step_state_last step_state_valid}
+# Port registers that are moved next to their pins after global placement. The step interface
+# keeps 222 ps of the period inside the block, and global placement left some beat registers
+# 87 um and the strobe and gate registers up to 63 um from their pins (runs record "1.25 GHz
+# grade"). Next to their pins the inputs also have the setup slack that hold buffers need.
+set pinned_ports {step_state_data* step_state_last step_state_valid step_strobe step_gate*}
 # Repair margins cover the gap between the flow's parasitics and the extracted ones of sign-off.
 set setup_margin_ps 10
 
