@@ -35,3 +35,82 @@ What the baseline says
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The round stage holds most endpoints near zero (186 below +30 ps), and its logic depth, not the clock, is the cause: its worst path at global routing had 12.7 ps of helpful skew. It is the first RTL change. The step outputs (``step_state_data`` registers to their west pins) and the source stream's valid, which fans out to the enables of 192 shadow register bits, are within 4 ps, and the stream's worst capture is clocked 42.8 ps before the mean arrival that the port budget is measured from. The topology lookup from the gate and sign key to ``topology`` lost 48 ps in skew. SLVT on the failing paths buys 26 to 41 ps on each class's worst path but nothing on the stream path, whose cells are already the fastest, and at 0.1% of cells its leakage cost is small. No SRAM path came within 30 ps, with the derived slow view and its 10% derate.
+
+Second run: the round stage
+---------------------------
+
+The round stage now resolves only bits 37 to 0 of the carry-save pair with its prefix, and takes overflow and the sign from the top ten bits twice, once for each value of the carry into bit 38 (specification, section "1.25 GHz grade (release 2.0)"). On the lane synthesized alone at 800 ps the worst path into the result register gained 135 ps and into the overflow register 90 ps, with S4 unchanged. A miter of the old and new units proved them equal for every input pair (``sat -prove-asserts``, and ``equiv_induct`` on the registers). The same run also moved the 98 step output registers next to their pins after global placement.
+
+At detailed placement the round class had no endpoint below +30 ps (178 in the baseline). The source stream now set the block (commit 43f0392)::
+
+    class       worst_ps     <0    <30   worst path
+    step            11.6      0     11   step_state_data[87] register -> port
+    stream          13.2      0    172   src_valid -> u_source_buffer.shadow_q[183]
+
+After the clock tree it read -40.4 ps and 3,342 ps of total negative slack, all on ``src_valid`` into the shadow flops, and -18.6 ps after global routing, with hold at -15.6 ps on ``u_step_if.gate[3]`` after 544 hold buffers. Global placement had put the 192 shadow flops in the centre channel (x 91 to 124 um), 70 to 100 um from the east pins, and the valid's path held a 60 ps and a 52 ps buffer on long wires. We stopped the run in detailed routing.
+
+Third run: the shadow buffer and the step registers at their pins
+-----------------------------------------------------------------
+
+Two placement changes went into the third run (commit fa411ec):
+
+- The 192 shadow flops start in an array at half density beside the east data pins (10 x 17.3 um, x 183 to 188 um) and stay fixed through global placement (``flow/sse_core/preplace.tcl``), so that their input multiplexers are placed beside them. An exclusive fence of the same size made the global placer diverge (``GPL-0304``), which is why they are placed by hand.
+- The 115 step registers, inputs and outputs, and the buffers and inverters between them and the pins, move to the pins' heights at the west edge after global placement and before scan stitching. Next to its pin an input has the setup slack for the hold buffers that the second run could not fit.
+
+A clock tree edit that hung the step input registers one level up the tree was tried in a placed copy and dropped before the run: it clocks them a leaf buffer, up to 100 ps at SS, before the mean arrival, while sign-off holds port registers within 5% of the period (40 ps) of it.
+
+A trial placement of these changes, at four threads, had no stream endpoint below +30 ps. The run at the pinned eight threads read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - TNS
+     - Hold at FF
+     - Cell area (um2)
+     - Parasitics
+   * - Detailed placement
+     - +11.8
+     - 0
+     - 
+     - 6,790
+     - placement, ideal clocks
+   * - Clock tree
+     - -0.8
+     - -3
+     - -51.1 (before repair)
+     - 6,903
+     - placement
+   * - Global route
+     - +1.7
+     - 0
+     - -5.4 (554 hold buffers)
+     - 6,966
+     - global route
+   * - Routed, before the ECO
+     - +4.8
+     - 0
+     - +0.5
+     - 6,966
+     - extracted
+   * - ECO
+     - +4.8
+     - 0
+     - +5.9
+     - 6,966
+     - extracted
+
+The ECO took 57 cells to SLVT for setup, slowed 46 for hold and took 32 more to SLVT for the MAC stage balance (S1 268.4, S2 282.5, S3 347.0, S4 287.0 ps, a spread of 78.6 ps), 121 flavour changes in all. Global routing had no overflow, and detailed routing ended without violations.
+
+The classes at global route, timed again on the saved database (``GROUTE=1 scripts/path_classes.tcl``, which routes it globally afresh and reads more pessimistically than the flow's own report)::
+
+    class       worst_ps     <0    <30   launch  capture     skew  worst path
+    round           12.7      0     45    383.1    327.4    -55.7  u_lane_b.acc_carry[13] -> u_round_b.result[13]
+    step             9.4      0     41    400.8    382.3    -18.5  step_state_data[82] register -> port
+    stream          -5.4      9    160    382.3    324.9    -57.3  src_valid -> u_source_buffer.shadow_q[138]
+    reset           -8.6     52    364    389.4    325.3    -64.1  u_reset_sync.q -> u_source_buffer.shadow_q[117]
+    clock_gate      -1.5      1      1    386.1    187.1   -198.9  u_sequencer.write_stage2 -> u_state_store.u_h_gate.u_icg/ENA
+    other          -21.0      9     85    404.0    328.1    -76.0  u_step_if.strobe -> u_source_buffer.src_ready
+
+Launch and capture here are the late and the early clock arrivals, so about 35 ps of each skew figure is the 5% OCV on a 350 ps tree. The port registers themselves lay from 7.5 ps before to 22.8 ps after the mean arrival at SS on the tree stage's database, well inside the 40 ps that sign-off allows, so no clock change was made for them. The strobe register at the west pins feeds ``step_start``, whose fan-out reaches ``src_ready`` at the east edge, 190 um away.

@@ -12,9 +12,12 @@ read_constraints
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 
-# The source stream's inputs have a hold margin of their own. Their minimum budget is lowered
-# by the difference while hold is repaired, from the SDC's own reference register.
-set_input_delay {*}$::core_outside -min [expr {$hold_margin_ps - $hold_margin_stream_ps}] $::source_inputs
+# The source stream's and the clk scan chains' inputs have a hold margin of their own. Their
+# minimum budget is lowered by the difference while hold is repaired, from the SDC's own
+# reference register. At 800 ps sign-off read scan_in[1] and scan_in[7] at 4.6 and 5.5 ps of
+# hold at FF, where global routing had seen 12.
+set_input_delay {*}$::core_outside -min [expr {$hold_margin_ps - $hold_margin_stream_ps}] \
+  [concat $::source_inputs $::scan_inputs]
 repair_timing -hold -hold_margin $hold_margin_ps
 read_constraints
 global_route -start_incremental

@@ -26,8 +26,12 @@ eco_hold_swaps $eco_hold_margin_ps $eco_setup_margin_ps 4
 # Port inputs keep 3 ps more. Their budgets count from one reference register here and from
 # each corner's own at sign-off, and in the first release 1.2 build sign-off read scan_in[6]
 # and src_data[63] at 4.9 and 5.7 ps of hold at FF where this stage had left at least 7.
+# At 800 ps the step inputs keep only 4 to 7 ps of setup at SS beside 6 to 8 ps of hold at
+# FF, and a slower input buffer (LVT to RVT) costs about 5 ps of setup for 2.5 ps of hold, so
+# their setup may fall to 1 ps here. This extraction read setup 0.4 ps low against sign-off.
 set eco_hold_input_margin_ps 10
-eco_hold_swaps $eco_hold_input_margin_ps $eco_setup_margin_ps 4 [all_inputs]
+set eco_setup_input_floor_ps 1
+eco_hold_swaps $eco_hold_input_margin_ps $eco_setup_input_floor_ps 4 [all_inputs]
 
 # The MAC stages stay within 10% of the period of one another, with 5 ps to spare. Without the
 # hold buffers of release 1.0 and with the ungated registers clocked at the mean, S1 gained
