@@ -88,11 +88,11 @@ Both benches were run on broken copies of the round unit, each the unit wrapped 
 Saturated flag
 ~~~~~~~~~~~~~~
 
-Release 1.3 adds ``STATUS.saturated`` as a patch on the frozen RTL, and its testbench change is a second patch, ``eco/saturated_tb.patch``, which adds the ``saturation`` run. The model reports which rounding units saturate in each step, and the generator writes that into ``saturated.hex`` beside each case. Every run then holds bit 4 of each ``STATUS`` read to the model's flag, except while a step that may saturate is running or ``rst_n`` is low, so a flag stuck at either value fails the runs that read it.
+Release 1.3 added ``STATUS.saturated`` as a patch on the frozen RTL, with its testbench change as a second patch that adds the ``saturation`` run. From release 2.0 both are part of ``rtl/`` and ``tb/``, and the testbench is the one of release 1.3. The model reports which rounding units saturate in each step, and the generator writes that into ``saturated.hex`` beside each case. Every run then holds bit 4 of each ``STATUS`` read to the model's flag, except while a step that may saturate is running or ``rst_n`` is low, so a flag stuck at either value fails the runs that read it.
 
 The interface gives the set edge in ``clk`` edges, but a read of ``STATUS`` takes 20 ``clk`` edges at the run's clock ratio and samples the register somewhere within them. The ports alone therefore place the set edge only within one read: the flag must be clear in a read that ends before the set edge and set in one that starts after it. To hold the edge itself, the run locks ``pclk`` to four ``clk`` periods with a fixed phase, so that every access reaches ``clk`` logic with the same delay. We measure the read delay from ``STATUS.busy``, which rises on E1 and falls on E141, and the write delay from the halt, since an update that waits is copied on the edge after a halt takes effect. With these delays, reads show the flag clear after the edge before the set edge and set after the set edge, for each of the 16 topologies, and clears are placed on the edge before, on and after it. This rests on two assumptions: a read samples every bit of ``STATUS`` on one edge, and a write to ``STATUS`` acts as late as a write to ``CTRL``. The same placement checks that ``STATUS.miss`` stays set when its clear meets E1 of a step that misses.
 
-With both patches applied (``signoff run signoff/sse_core_eco.toml``), the twelve runs take about 6 s of simulation, 2 s of it in ``saturation``, most of which loads the 16 topologies. Coverage of the patched RTL was 100% of lines (483 of 483) and of branches (179 of 179), and the benches caught 29 of 30 mutants over all modules and 20 of 20 in control logic, with the same survivor as below. Two of the drawn mutants lie in the new logic, one input of the OR of the lanes and the set term of the flag, and both were caught.
+The twelve runs take about 6 s of simulation, 2 s of it in ``saturation``, most of which loads the 16 topologies. On the RTL of release 2.0, with the restructured round stage (``make bench-check``, ``signoff run signoff/sse_core_1g25.toml --only lock,design,bench,coverage,mutants``), coverage was 100% of lines (492 of 492) and of branches (185 of 185), and the benches caught 29 of 30 mutants over all modules and 20 of 20 in control logic, with the same survivor as below. Four more mutants were proved equivalent and replaced in the draw, three of them in the round stage's prefix, where a stuck bit cannot change the sum. Of the drawn mutants in the round stage, ``extremes`` caught the overflow check stuck at 1 and a stuck generate bit of the top prefix, ``staging`` a flipped bit of the overflow compare, and ``saturation`` a unit's report stuck at 0.
 
 Known gaps
 ----------
@@ -127,9 +127,9 @@ The project's own checks, each run by ``make test`` or ``make signoff``:
    * - ``scripts/hold_buffers.tcl``
      - At most 2,000 hold buffers, counted by the class of endpoint that each guards, with their area and their power from sign-off's run
    * - ``scripts/spare_cells.tcl``
-     - Spare cells against their plan: count and area by cell (1 to 2% of the cell area), every register within 20 um of a spare flop, each spare at its planned place and FIRM, gates and ties dont_touch, every input tied to a spare tie cell, no output loaded, every spare flop clocked from the ``clk`` tree and on no scan chain, and the spares' power from sign-off's run; given the ECO's table (``make own-checks`` gives it for release 1.3), each spare that the ECO took is connected exactly as the table lists, and the spares left are counted by type and region
+     - Spare cells against their plan: count and area by cell (1 to 2% of the cell area), every register within 20 um of a spare flop, each spare at its planned place and FIRM, gates and ties dont_touch, every input tied to a spare tie cell, no output loaded, every spare flop clocked from the ``clk`` tree and on no scan chain, and the spares' power from sign-off's run; given a metal ECO's table (``ECO_TABLE``, as release 1.3's build gave it), each spare that the ECO took is connected exactly as the table lists, and the spares left are counted by type and region
 
-The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist; for ``scripts/hold_buffers.tcl`` a copy of the database with one hold buffer's output cut, made by ``tests/cases/hold_buffers/spoil.tcl``, and for ``scripts/spare_cells.tcl`` a copy with one spare flop moved by a site and one spare gate's input left open, made by ``tests/cases/spare_cells/spoil.tcl``, which it failed with three faults, and a copy of release 1.3's database with one input of a taken spare put back on its tie net, made by ``tests/cases/spare_cells/eco_spoil.tcl``, which it failed with two faults), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``. ``scripts/four_state.sh`` runs on the patched RTL from release 1.3. ``scripts/eco_taps.py`` is no check either: it lists the nets of a netlist that carry given functions of its registers, by simulation, for the ECO's table, and it exits with an error when a function has no net or its draws never vary. Equivalence in sign-off proves the result. ``make correlation`` is no check. It compares the flow's timing at each stage with sign-off's, endpoint by endpoint, for the runs record, and it fails when a session or a report is missing.
+The requirements also list flat timing across a hierarchy. The block is flat, so no such check arises here. Each script was seen to fail on a bad input (a missing database, a broken copy of a design or netlist; for ``scripts/hold_buffers.tcl`` a copy of the database with one hold buffer's output cut, made by ``tests/cases/hold_buffers/spoil.tcl``, and for ``scripts/spare_cells.tcl`` a copy with one spare flop moved by a site and one spare gate's input left open, made by ``tests/cases/spare_cells/spoil.tcl``, which it failed with three faults, and a copy of release 1.3's database with one input of a taken spare put back on its tie net, made by ``tests/cases/spare_cells/eco_spoil.tcl``, which it failed with two faults), and ``scripts/own_check.sh`` holds each verdict to ``signoff/pending``. ``scripts/views/lef_pins.py`` compares the abstract LEF's pins (names, order, direction, use, layers and shapes) with the table of release 1.3's LEF in ``tests/cases/views/``, and failed on a copy of the LEF with ``step_gate[0]`` moved by one track (``make view-checks-self-test``). ``scripts/eco_taps.py`` is no check either: it lists the nets of a netlist that carry given functions of its registers, by simulation, for the ECO's table, and it exits with an error when a function has no net or its draws never vary. Equivalence in sign-off proves the result. ``make correlation`` is no check. It compares the flow's timing at each stage with sign-off's, endpoint by endpoint, for the runs record, and it fails when a session or a report is missing.
 
 Case files
 ----------

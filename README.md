@@ -50,7 +50,6 @@ The repository carries no tags, so each release is recorded here by its commit. 
 | 1.0 | 043776c | clean `make signoff` (SIGNOFF PASS, 28 checks) and `signoff run --release` on that commit; runs record "Closure pass" | first release of the block and its views |
 | 1.1 | 1a5ec0b | clean `make signoff` (SIGNOFF PASS, 28 checks) and `signoff run --release` on that commit; runs record "Release 1.1" | hold repair after global routing only, scan chains reordered by clock leaf, the ungated registers' tree balanced to the mean arrival: hold buffers from 8,296 to 614, cell area from 7,157.9 to 6,596.8 um2, power from 45.89 to 44.97 mW. RTL, testbench and limits unchanged |
 | 1.2 | b0973f2 | clean `make signoff` (SIGNOFF PASS, 28 checks) and `signoff run --release` on that commit; runs record "Release 1.2" | base layers for metal-only ECOs: 49 groups of spare cells (714 cells, 74 flip-flops, 77.7 um2), placed and fixed by the flow, and minimum timing models beside the maximum ones. RTL, testbench, limits, outline, pin order and routed layers unchanged |
-
 | 1.3 | 14b019b | clean `make signoff` (SIGNOFF PASS, 29 checks, frozen and equivalence among them) and `signoff run --release` on that commit; runs record "Release 1.3" | `STATUS.saturated` (bit 4) by a metal-only ECO on the routed base of release 1.2: 36 spare cells (9 flip-flops) taken, 143 nets rerouted on M1 to M7, no cell added, removed, moved or resized. The RTL and testbench change is a patch in `eco/` on the frozen sources; limits, outline, pins and views' ports unchanged. Built as the base of b0973f2 (`make base`), the ECO stage and the synthesis of the patched RTL |
 
 ## Status
@@ -65,14 +64,18 @@ The test command is
 
     make test
 
-It applies the patches in `eco/` to a copy of the sources (`make eco-source`, into `build/eco/source`) and then runs the model's checks, the MAC lane's unit bench (with its open clock gate that must be caught), the four-state reset simulation of the patched RTL, `signoff` on the patched testbench (bench, coverage and mutants), the flow of the patched RTL through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT, scan shift and spare cell checks on that placed database. It took 10.5 minutes from a clean checkout with an empty HOME on this machine (15 cores). `make signoff` builds the release: the routed base of release 1.2 (`make base BASE_COMMIT=b0973f2`, into `build/base-b0973f2/`), the metal-only ECO on it (`make metal-eco`, into `build/eco/sse_core/`), the synthesis of the patched RTL (`make eco-synth`, into `build/eco/flow/`), then the whole sign-off of `signoff/sse_core_eco.toml` and the project's own checks. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list. It took 97 minutes from a clean checkout of release 1.3 with an empty build folder, beside two `make base` builds of older releases. The full flow of the patched RTL, as `make test` runs it, is not the release. `make final` still runs the full flow of the frozen RTL into `build/sse_core/`, which is how release 1.2 was built. On such a full-flow build, `make correlation` times the final database under each stage's parasitics against a sign-off run.
+It runs the model's checks, the unit benches of the MAC lane (with its open clock gate that must be caught) and of the round stage, the four-state reset simulation, `signoff` on the testbench (lock, design, bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT, scan shift and spare cell checks on that placed database. It took CI_MINUTES minutes from a clean checkout with an empty HOME on this machine (15 cores). `make signoff` builds the release: the whole flow into `build/sse_core/` (`make final`), then the sign-off of `signoff/sse_core_1g25.toml` into `build/signoff/sse_core_1g25/` and the project's own checks. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list. It took SIGNOFF_MINUTES minutes from a clean checkout of release 2.0 with an empty build folder. On such a build, `make correlation` times the final database under each stage's parasitics against the sign-off run, and `STOP_AFTER_GROUTE=1 make route` ends a trial at global routing with its setup paths by class (`flow/lib/path_classes.tcl`). `scripts/path_classes.tcl` gives the same table for any saved database.
+
+The SRAM's slow and fast timing views are estimates that `scripts/sram_views.py` derives from the kit's typical view into `build/sse_core/sram_views/` (`make sram-views`, which synthesis and sign-off need). No kit file is copied into the repository.
 
 The hand-off views are built and checked with
 
     make views
     make view-checks
 
-`make views` writes the GDS, the abstract LEF, the routed netlist, the SDC of both modes, maximum and minimum Liberty timing models and SPEF at the slow (SS) and fast (FF) corners, and copies of the sign-off run's reports into `build/eco/sse_core/views/`. `make view-checks` compares the LEF, the GDS, the netlist and SPEF timing and the Liberty arcs with the final database and the sign-off run. The integration notes describe the views.
+`make views` writes the GDS, the abstract LEF, the routed netlist, the SDC of both modes, maximum and minimum Liberty timing models and SPEF at the slow (SS) and fast (FF) corners, each corner in a session of its own, and copies of the sign-off run's reports into `build/sse_core/views/`. `make view-checks` compares the LEF, the GDS, the netlist and SPEF timing and the Liberty arcs with the final database and the sign-off run, and the LEF's pins with those of release 1.3. The integration notes describe the views.
+
+Release 1.3, the 1.125 GHz grade, is built from its own commit: `git checkout 14b019b`, then `make signoff`, which rebuilds the routed base of release 1.2 and applies the metal-only ECO. The routed database of any earlier release is rebuilt from this checkout by `make base BASE_COMMIT=COMMIT` (for example b0973f2 for release 1.2), which extracts that commit into `build/base-COMMIT/source/` and builds it there with its own flow.
 
 The project needs these tools, all installed on the machine: `signoff` (the sign-off command, whose verdict alone signs the block off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
@@ -80,14 +83,13 @@ The project needs these tools, all installed on the machine: `signoff` (the sign
 
 | Folder | What it holds |
 |---|---|
-| `rtl/` | SystemVerilog of the block as frozen for release 1.2, one module per file |
-| `tb/` | Top-level testbench of release 1.2 and the SRAM model used in simulation |
-| `eco/` | The change of release 1.3 as patches on `rtl/` and `tb/`, and the design description of the patched copy |
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | Top-level testbench and the SRAM model used in simulation |
 | `model/` | Bit-exact reference model and the case generator |
-| `tests/` | Generated cases, the lane's unit bench, the scan and four-state benches |
+| `tests/` | Generated cases, the unit benches of the lane and the round stage, the scan and four-state benches, the pin table of release 1.3's LEF |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Tcl flow library (`lib/`) and the block's setup, floorplan, clock, spare cell and ECO files, the metal-only ECO's table among them |
-| `scripts/` | The project's own checks, the view checks in `scripts/views/`, and the ECO's net finder and layer comparison |
-| `signoff/` | Sign-off configurations (`sse_core_eco.toml` signs off release 1.3, `sse_core.toml` the frozen design), the specification's limits and the pending list |
+| `flow/` | Tcl flow library (`lib/`) and the block's setup, floorplan, preplacement, clock, spare cell and ECO files |
+| `scripts/` | The project's own checks, the view checks in `scripts/views/`, the SRAM view generator, the path classes, and the metal ECO's net finder and layer comparison |
+| `signoff/` | The sign-off configuration of the 1.25 GHz grade (`sse_core_1g25.toml`), the specification's limits of both grades and the pending list |
 | `doc/` | Specification, interface, design review, integration notes, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
