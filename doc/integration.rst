@@ -6,7 +6,7 @@ This note is for the chip team that places ``sse_core`` four times on the simula
 Views
 -----
 
-``make views`` writes the hand-off views of the final block into ``build/eco/sse_core/views/``, and ``make view-checks`` reads them back against the final database and the sign-off run.
+``make views`` writes the hand-off views of the final block into ``build/sse_core/views/``, and ``make view-checks`` reads them back against the final database and the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Views
      - ``reports/``
      - Sign-off's ``report.json``, the setup and hold reports of each mode and corner, the drc markers and the IR logs, copied from the run
 
-The SRAMs have only a typical Liberty view, so every figure that involves them is an estimate. The block's own timing carries a 10% derate on them, and the chip should keep it.
+The kit gives the SRAMs a typical Liberty view only. The block is timed with slow and fast views that ``scripts/sram_views.py`` estimates from it, so every figure that involves them is an estimate. The block's own timing carries a 10% derate on them, and the chip should keep it.
 
 Pins and supplies
 -----------------
@@ -120,172 +120,15 @@ Every spare is named ``spare_gNN_...`` and has the placement status FIRM. The ga
 
 ``make base BASE_COMMIT=COMMIT`` rebuilds the routed database of a release from its commit into a folder of its own (``build/base-COMMIT/sse_core/10_final.odb`` and ``.def``), which serves as the start of a metal-only ECO and of sign-off's frozen check.
 
-Release 1.3 ECO
----------------
+Grades
+------
 
-Release 1.3 adds ``STATUS.saturated`` (bit 4) by a metal-only ECO on the base layers of release 1.2. Every cell, its place and its size are those of release 1.2, and so are the fill, the ports, the pins, the outline and the clock tree's cells and sinks. Only the signal wiring on M1 to M7 and the vias V1 to V6 differ. M8, M9 and the vias to them (V7, V8) are unchanged. Sign-off's frozen check compares the final database with the rebuilt routed database of release 1.2 and reports the figures below. The block's ports, the pin shapes, the LEF and the timing arcs at the ports are those of release 1.2.
+The block comes in two grades with the same outline, pins, pin order, cycle timing, register map and spare cells, so that the chip's floorplan and timing unit take either. Release 1.3 (commit 14b019b) is the 1.125 GHz grade, built as a metal-only ECO on the routed base of release 1.2, and its ECO is described in the runs record "Release 1.3". Release 2.0 is the 1.25 GHz grade, built from RTL that holds the saturation flag, so its flip-flops are on the scan chains like every other and no spare cell is taken. Its views differ from release 1.3's as follows:
 
-The change takes 36 spare cells, 9 of them flip-flops. The interface document gives the bit's behaviour, and the specification gives its logic.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Place (um)
-     - Function
-     - Drives
-   * - ``spare_g12_nor2_0``, ``spare_g12_dffhqn_0``, ``spare_g12_aoi22_0``
-     - (57, 113)
-     - overflow, its register and the qualified report of lane 0, array A
-     - ``eco_overflow_a0``, ``eco_overflow_a0_n``, ``eco_saturation_a0``
-   * - ``spare_g13_nor2_0``, ``spare_g13_dffhqn_0``, ``spare_g13_aoi22_0``
-     - (57, 128)
-     - the same for lane 1, array A
-     - ``eco_overflow_a1``, ``eco_overflow_a1_n``, ``eco_saturation_a1``
-   * - ``spare_g18_nor2_0``, ``spare_g18_dffhqn_0``, ``spare_g18_aoi22_0``
-     - (102, 71)
-     - the same for lane 2, array A
-     - ``eco_overflow_a2``, ``eco_overflow_a2_n``, ``eco_saturation_a2``
-   * - ``spare_g18_oai21_0``, ``spare_g18_dffhqn_1``, ``spare_g18_inv_0``, ``spare_g18_inv_1``, ``spare_g18_and2_0``
-     - (102 to 108, 71)
-     - the same for lane 1, array B
-     - ``eco_overflow_b1``, ``eco_overflow_b1_n``, ``eco_overflow_b1_q``, ``eco_valid_b1``, ``eco_saturation_b1``
-   * - ``spare_g18_or2_0``
-     - (102, 71)
-     - OR of the two reports of the group
-     - ``eco_saturation_a2_b1``
-   * - ``spare_g19_nor2_0``, ``spare_g19_dffhqn_0``, ``spare_g19_aoi22_0``
-     - (102, 86)
-     - the same for lane 3, array A
-     - ``eco_overflow_a3``, ``eco_overflow_a3_n``, ``eco_saturation_a3``
-   * - ``spare_g16_nor2_0``, ``spare_g16_dffhqn_0``, ``spare_g16_aoi22_0``
-     - (102, 44)
-     - the same for lane 0, array B
-     - ``eco_overflow_b0``, ``eco_overflow_b0_n``, ``eco_saturation_b0``
-   * - ``spare_g28_nor2_0``, ``spare_g28_dffhqn_0``, ``spare_g28_aoi22_0``
-     - (147, 86)
-     - the same for lane 2, array B
-     - ``eco_overflow_b2``, ``eco_overflow_b2_n``, ``eco_saturation_b2``
-   * - ``spare_g31_nor2_0``, ``spare_g31_dffhqn_0``, ``spare_g31_aoi22_0``
-     - (147, 128)
-     - the same for lane 3, array B
-     - ``eco_overflow_b3``, ``eco_overflow_b3_n``, ``eco_saturation_b3``
-   * - ``spare_g19_or4_0``, ``spare_g22_or4_0``
-     - (102, 86), (102, 128)
-     - OR of the eight reports
-     - ``eco_saturation_centre``, ``eco_saturation``
-   * - ``spare_g47_oa21_0``
-     - (102, 176)
-     - next state of the flag, set first, 0 in reset
-     - ``eco_flag_next``
-   * - ``spare_g48_dffhqn_0``, ``spare_g48_inv_0``
-     - (102, 191)
-     - the flag and its true output
-     - ``eco_flag_n``, ``eco_flag``
-   * - ``spare_g48_oa21_0``
-     - (102, 191)
-     - the flag held unless a ``STATUS`` write has bit 4 at 1
-     - ``eco_flag_hold``
-   * - ``spare_g48_and2_0``, ``spare_g48_nor2_0``, ``spare_g48_ao21_0``
-     - (102, 191)
-     - bit 4 of the read data: ``STATUS`` selected in the access cycle, flag outside the SRAM cycle
-     - ``eco_status_read``, ``eco_flag_read``, ``eco_response_data_4`` (the D input of ``u_regs.response_data[4]``)
-
-Every flip-flop taken hangs on an ungated leaf of the ``clk`` tree near its group, as release 1.2 left it, and none of them is behind a leaf buffer of its own: ``clknet_leaf_0_clk_regs`` (g12), ``_1_`` (g13), ``_44_`` (both flops of g18), ``_38_`` (g19), ``_42_`` (g16), ``_39_`` (g28), ``_34_`` (g31) and ``_21_`` (g48). The ECO moves no clock pin.
-
-The 678 spares left, 65 of them flip-flops, lie by region as below (``scripts/spare_cells.tcl`` lists them when it is given the ECO's table). Every group keeps its two tie cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - DFFHQNx1
-     - INVx2
-     - NAND2, AO21, OA21
-     - NOR2
-     - AND2
-     - AO22
-     - AO221
-     - OR4
-     - OR2
-     - AOI22
-     - OAI21
-   * - West channel
-     - 6
-     - 12
-     - 6 each
-     - 6
-     - 6
-     - 6
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Array A channel
-     - 14
-     - 18
-     - 9 each
-     - 7
-     - 9
-     - 9
-     - 7
-     - 14
-     - 7
-     - 5
-     - 7
-   * - Centre channel
-     - 12
-     - 16
-     - 9 each
-     - 6
-     - 8
-     - 9
-     - 7
-     - 12
-     - 6
-     - 4
-     - 6
-   * - Array B channel
-     - 14
-     - 18
-     - 9 each
-     - 7
-     - 9
-     - 9
-     - 7
-     - 14
-     - 7
-     - 5
-     - 7
-   * - East channel
-     - 6
-     - 12
-     - 6 each
-     - 6
-     - 6
-     - 6
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-   * - North channel
-     - 13
-     - 19
-     - 10, 9, 8
-     - 9
-     - 9
-     - 10
-     - 4
-     - 8
-     - 4
-     - 4
-     - 4
-
-The change costs every routing layer from M1 to M7 and the cut layers V1 to V6, that is 13 masks. The routed wiring of 143 nets differs from release 1.2: the 84 nets of the ECO (its new nets, the nets that it reads and the tie nets of the groups that it used), 18 signal nets beside them, and 41 clock nets that the detailed router rewired (32 moved, among them the trunk ``clknet_0_clk`` by up to 1.7 um, and 9 with only a rule mark dropped). The clock tree's cells and sinks are unchanged, and the clock figures of sign-off moved by less than 1 ps.
-
-The nine flip-flops are on no scan chain, so scan does not reach the added logic. The 254 stuck-at faults on the 127 pins of the 36 cells taken are tested only by functional patterns that saturate a result and read ``STATUS``, as the testbench's saturation run does, and some of them, on the inputs tied high, are redundant. The scan chains, their lengths and their order are those of release 1.2.
+- The Liberty models and SDC are timed at 800 ps, and the block's insertion delay, port arcs and hold margins are its own (tables above).
+- The SRAM's timing inside the block uses slow and fast views estimated from the kit's typical view (specification, section "Memories"), still derated by 10%.
+- The netlist, SPEF and GDS are a new layout: every cell and wire may differ from release 1.3, and test patterns must be generated from the netlist of the grade in use.
+- The abstract LEF keeps release 1.3's pins, with their names, order, layers and shapes. ``make view-checks`` compares them with a table of release 1.3's LEF.
 
 Reset
 -----
