@@ -236,3 +236,43 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, 0 deck in four draws
      - 6,678
      - Release 1.3
+   * - 1.25 GHz baseline: release 1.3's RTL folded in, 800 ps
+     - 409716a
+     - global route
+     - -4.0
+     - -15
+     - -4.3 (FF)
+     - 0
+     - 
+     - 6,968
+     - 1.25 GHz grade
+   * - 1.25 GHz run 2: round stage restructured, step outputs at their pins
+     - 43f0392
+     - global route, stopped in detailed routing
+     - -18.6
+     - -756
+     - -15.6 (FF)
+     - 0
+     - 
+     - 6,958
+     - 1.25 GHz grade
+   * - 1.25 GHz run 3: shadow buffer preplaced at the east pins, step registers at their pins
+     - fa411ec
+     - sign-off, FAIL on the record only
+     - +4.4
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 router, pass
+     - 6,767
+     - 1.25 GHz grade
+   * - Release 2.0, clean clone (scan inputs' hold margin, ECO input floor)
+     - eee283e, signed off as 15535b2
+     - sign-off, PASS
+     - +4.2
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router, pass
+     - 6,768
+     - Release 2.0
