@@ -237,6 +237,89 @@ proc eco_slew_swaps {} {
   utl::info FLW 82 "slew: [llength $pins] pins over the limit, $changed of [llength $drivers] drivers to SLVT, [llength [slew_violators]] pins over after"
 }
 
+# Port budgets count from the reference register that the SDC's at_mean_arrival picks. Sign-off
+# times each corner in a session of its own, where it picks the register nearest the mean
+# arrival at that corner; this session, with both corners loaded, picks the one nearest at
+# both. The two registers' early latencies at the fast corner and late latencies at the slow
+# corner differ, and so do a port input's slacks here and at sign-off. In the release 2.0
+# build this session read step_strobe's hold at FF 1.65 ps high and its setup at SS 0.5 ps
+# high; with sign-off's register at one corner loaded, the same wires read sign-off's slacks.
+# Returns {hold setup} in ps: sign-off's hold of an input at the fast corner is this session's
+# less the first, and its setup at the slow corner this session's less the second.
+proc reference_latency {pin clock corner side} {
+  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+  set key [list $clock $corner rise]
+  if {![dict exists $times $key]} {
+    utl::error FLW 97 "no $side rising latency of $clock at [sta::get_full_name $pin] at corner $corner"
+  }
+  return [dict get $times $key]
+}
+
+proc signoff_reference_offsets {clock fast slow} {
+  set keys [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $keys] != 1} {
+    utl::error FLW 98 "the SDC picked [llength $keys] reference registers for $clock, not one"
+  }
+  set here $::clock_arrival::chosen([lindex $keys 0])
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner [list $fast $slow] {
+    if {![dict exists $means $corner]} { utl::error FLW 99 "no mean arrival of $clock at corner $corner" }
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
+      lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} { utl::error FLW 99 "no rising register of $clock at corner $corner" }
+    set own($corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  }
+  set hold [expr {1e12 * ([reference_latency $here $name $fast min] - [reference_latency $own($fast) $name $fast min])}]
+  set setup [expr {1e12 * ([reference_latency $own($slow) $name $slow max] - [reference_latency $here $name $slow max])}]
+  utl::info FLW 89 [format "%s ports count here from %s, at sign-off from %s (%s) and %s (%s): hold %+.2f ps, setup %+.2f ps here against sign-off" \
+    $name [sta::get_full_name $here] [sta::get_full_name $own($fast)] $fast [sta::get_full_name $own($slow)] $slow $hold $setup]
+  return [list $hold $setup]
+}
+
+# Registers that capture a port input short of the hold margin at the fast corner go to SLVT.
+# The kit's scan flop at SLVT has about 2 ps less hold time at FF and 4 ps less setup time at
+# SS than at LVT, so both checks of the port path gain. A swap is kept only where the port
+# path's hold and setup both gain and hold through the register's output stays above the floor.
+proc endpoint_slack {pin side ports} {
+  set path_end [lindex [find_timing_paths -from $ports -to $pin -path_delay $side] 0]
+  if {$path_end eq ""} { return 1.0 }
+  return [get_property $path_end slack]
+}
+
+proc eco_capture_swaps {ports margin_ps hold_floor_ps} {
+  set floor [expr {$hold_floor_ps * 1e-12}]
+  set ends [find_timing_paths -from $ports -path_delay min -sort_by_slack -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin_ps]
+  set pins [lsort -unique [lmap path_end $ends { get_full_name [$path_end pin] }]]
+  set changed 0
+  foreach pin_name $pins {
+    set name [file dirname $pin_name]
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![string match SDF* $master] && ![string match DFF* $master]} continue
+    set twin [vt_twin $master SL]
+    if {$twin eq ""} continue
+    set pin [get_pins $pin_name]
+    set hold [endpoint_slack $pin min $ports]
+    set setup [endpoint_slack $pin max $ports]
+    swap_cell $name $twin
+    set pin [get_pins $pin_name]
+    if {[endpoint_slack $pin min $ports] <= $hold || [endpoint_slack $pin max $ports] < $setup
+        || [worst_slack_through [get_cells $name] min] < $floor} {
+      swap_cell $name $master
+      continue
+    }
+    incr changed
+  }
+  utl::info FLW 88 [format "capture registers: %d port endpoints under %.1f ps of hold, %d registers to SLVT, worst hold now %.1f ps" \
+    [llength $pins] $margin_ps $changed [worst_slack -min]]
+}
+
 source [file dirname $::env(SETUP)]/eco.tcl
 
 # The swaps are written out and applied to the routed database in a session of its own
@@ -259,3 +342,4 @@ if {[llength [$block getInsts]] != [dict size $::eco_masters]} {
 }
 utl::info FLW 86 "ECO: $changed cells changed flavour, $::eco_swaps swaps made"
 report_stage 9_eco
+

@@ -23,15 +23,25 @@ eco_slew_swaps
 eco_setup_swaps $eco_setup_goal_ps $eco_hold_margin_ps 4
 eco_hold_swaps $eco_hold_margin_ps $eco_setup_margin_ps 4
 
-# Port inputs keep 3 ps more. Their budgets count from one reference register here and from
-# each corner's own at sign-off, and in the first release 1.2 build sign-off read scan_in[6]
-# and src_data[63] at 4.9 and 5.7 ps of hold at FF where this stage had left at least 7.
-# At 800 ps the step inputs keep only 4 to 7 ps of setup at SS beside 6 to 8 ps of hold at
-# FF, and a slower input buffer (LVT to RVT) costs about 5 ps of setup for 2.5 ps of hold, so
-# their setup may fall to 1 ps here. This extraction read setup 0.4 ps low against sign-off.
-set eco_hold_input_margin_ps 10
-set eco_setup_input_floor_ps 1
-eco_hold_swaps $eco_hold_input_margin_ps $eco_setup_input_floor_ps 4 [all_inputs]
+# Port inputs count from one reference register here and from each corner's own at sign-off,
+# which read step_strobe's hold at FF 1.65 ps below this session in the release 2.0 build
+# (5.7 ps). Their hold margin and setup floor are corrected by the difference
+# (signoff_reference_offsets); so corrected, this session's port slacks on sign-off's wires
+# equalled sign-off's within 0.01 ps, and the margin keeps 0.5 ps over the 6 ps kept for the
+# chip. First the registers that capture them go to SLVT where both checks gain (on
+# step_strobe +0.3 ps of hold and +1.4 ps of setup); then the cells on their paths slow down.
+# At 800 ps the step inputs keep about 14 ps between setup at SS and hold at FF, and a slower
+# input or hold buffer (LVT to RVT) costs 7.3 ps of setup for 1.9 ps of hold, so their setup
+# may fall to 0.5 ps.
+set eco_hold_input_margin_ps 6.5
+set eco_setup_input_floor_ps 0.5
+foreach {clock ports} [list clk [concat $::step_inputs $::source_inputs $::scan_inputs] pclk $::apb_inputs] {
+  lassign [signoff_reference_offsets $clock fast slow] hold_offset setup_offset
+  set margin [expr {$eco_hold_input_margin_ps + max(0.0, $hold_offset)}]
+  set floor [expr {$eco_setup_input_floor_ps + max(0.0, $setup_offset)}]
+  eco_capture_swaps $ports $margin $eco_hold_margin_ps
+  eco_hold_swaps $margin $floor 4 $ports
+}
 
 # The MAC stages stay within 10% of the period of one another, with 5 ps to spare. Without the
 # hold buffers of release 1.0 and with the ungated registers clocked at the mean, S1 gained

@@ -124,6 +124,13 @@ set hold_margin_ps 12
 # routing in release 1.0 and 23 ps in the first run of this margin, which left src_data[63]
 # 3 ps short at FF. They are repaired to a margin of their own, 6 ps and that error.
 set hold_margin_stream_ps 33
+# Hold repair (flow/lib/route.tcl): the step interface's inputs are repaired first and alone,
+# with BUFx2, since their window between setup at SS and hold at FF is about 12 ps. Clocks,
+# resets (hold is false from them) and the scan enable (a multicycle path of its own) are never
+# excepted. The kit's delay cells then repair the rest.
+set hold_fine_ports {step_strobe step_gate[*]}
+set hold_untouched_inputs {clk pclk rst_n presetn scan_en}
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 # Slew and capacitance repair after the tree and after global routing keeps this share of the
 # Liberty limits free: the second routed block had 162 pins over the slew limit behind a buffer
 # that placement had sized for shorter wires.
