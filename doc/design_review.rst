@@ -90,7 +90,7 @@ The plan was reviewed before design work by reading it against the requirements,
    * - G1
      - 1.25 GHz grade: a step-interface input has 222 ps inside the block at SS, and must still meet hold at FF with 6 ps kept for the chip. Release 1.2's routed layout timed at 800 ps missed setup on ``step_gate[1]`` by 50.5 ps, with its register clocked 19.5 ps before the mean arrival and a long wire in front of it, and release 1.3 needed 98 hold buffers on the step inputs.
      - serious
-     - The step registers are placed next to their pins, and the input registers' clock is timed so that both checks fit (runs record "1.25 GHz grade").
+     - The step registers are placed next to their pins. Their inputs' hold is repaired first and alone with the finest buffer, and the ECO times them from the reference registers that sign-off picks at each corner, takes their capture registers to SLVT where both checks gain, and spends their setup down to 0.5 ps for hold (runs record "1.25 GHz grade", fourth run).
      - Sign-off timing of the step ports at SS and FF in both modes; ``scripts/hold_buffers.tcl`` counts the step interface's hold buffers apart
    * - G2
      - 1.25 GHz grade: the restructured round stage decides overflow and the sign before the carry into bit 38 is known. A wrong choice for one value of that carry would pass every case that does not reach it, such as results exactly at 2^23 - 1 or -2^23 whose sum carries into bit 38, or ties whose half rounds across it.

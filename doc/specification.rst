@@ -367,6 +367,9 @@ Release 2.0 is the same block with the core clock at 800 ps, so that a chip can 
    * - Saturation flag
      - metal-only ECO on release 1.2
      - ordinary registers of the netlist, on a scan chain
+   * - Hold repair cells
+     - ``BUFx2``
+     - ``BUFx2`` on the step inputs, the kit's delay cells (``HB1xp67`` to ``HB4xp67``) elsewhere, ``BUFx2`` where those do not fit
 
 The saturation flag of release 1.3 is part of the RTL from this grade on, so its flip-flops are placed, clocked and scanned like any other. In the round stage the 48-bit carry-propagate add was the block's worst path. The unit now resolves only bits 37 to 0 with the Kogge-Stone prefix, and decides overflow and the sign from the top ten bits of the carry-save pair twice, once for each value of the carry into bit 38, which then selects the result. Each decision needs no carry chain, since every bit's carry in and out follow from its own inputs and the value expected. Every result stays bit-exact, and the old and new units were proved equivalent for every input pair.
 

@@ -125,7 +125,7 @@ The project's own checks, each run by ``make test`` or ``make signoff``:
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin edges and layers, macro orientation, routing layers and chains of the placed design
    * - ``scripts/hold_buffers.tcl``
-     - At most 2,000 hold buffers, counted by the class of endpoint that each guards, with their area and their power from sign-off's run
+     - At most 800 hold buffers (the 1.25 GHz grade's goal), counted by the class of endpoint that each guards, with their area and their power from sign-off's run
    * - ``scripts/spare_cells.tcl``
      - Spare cells against their plan: count and area by cell (1 to 2% of the cell area), every register within 20 um of a spare flop, each spare at its planned place and FIRM, gates and ties dont_touch, every input tied to a spare tie cell, no output loaded, every spare flop clocked from the ``clk`` tree and on no scan chain, and the spares' power from sign-off's run; given a metal ECO's table (``ECO_TABLE``, as release 1.3's build gave it), each spare that the ECO took is connected exactly as the table lists, and the spares left are counted by type and region
 

@@ -114,3 +114,78 @@ The classes at global route, timed again on the saved database (``GROUTE=1 scrip
     other          -21.0      9     85    404.0    328.1    -76.0  u_step_if.strobe -> u_source_buffer.src_ready
 
 Launch and capture here are the late and the early clock arrivals, so about 35 ps of each skew figure is the 5% OCV on a 350 ps tree. The port registers themselves lay from 7.5 ps before to 22.8 ps after the mean arrival at SS on the tree stage's database, well inside the 40 ps that sign-off allows, so no clock change was made for them. The strobe register at the west pins feeds ``step_start``, whose fan-out reaches ``src_ready`` at the east edge, 190 um away.
+
+Fourth run: hold buffers and the port budgets' reference registers
+------------------------------------------------------------------
+
+Release 2.0's first build (runs record "Release 2.0") signed off with two targets missed: hold at FF +5.7 ps on ``step_strobe`` (6 ps kept for the chip) and 837 hold buffers (goal 800). Both were traced to their causes on that build's databases before the run.
+
+Hold buffers. Every one of the 837 was a ``BUFx2_ASAP7_75t_R`` of about 11 ps at FF, because the platform's ``*xp*`` pattern, which the flow's list of barred cells repeats, also bars the kit's delay cells ``HB1xp67`` to ``HB4xp67``. Trials of the route stage's hold repair on the build's tree-stage database (``7_cts.odb``), four threads each, stopped after global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair after global routing
+     - Hold buffers
+     - Hold at FF, global-route parasitics
+     - Setup at SS
+   * - One pass, ``BUFx2`` (the release build)
+     - 837
+     - -5.4 ps (``step_strobe``)
+     - +1.7 ps
+   * - One pass, HB1xp67 to HB4xp67 freed
+     - 419, all ``HB4xp67_ASAP7_75t_R``
+     - -8.8 ps (``step_strobe``)
+     - +7.6 ps
+   * - Then a second pass with ``BUFx2``
+     - 430
+     - -8.8 ps
+     - +2.7 ps
+   * - Step inputs alone with ``BUFx2``, then the delay cells, then ``BUFx2``
+     - 482 (70, 401 and 11)
+     - -5.4 ps
+     - +2.7 ps
+
+An ``HB4xp67`` costs about 75 ps at SS, which no step input can pay, so with the delay cells alone the step inputs kept misses that the ECO cannot mend. The last order went into the flow (``hold_repair`` in ``flow/lib/route.tcl``): the 17 step inputs are repaired first and alone, every other path excepted from hold by ``set_false_path -hold`` for that pass and the exceptions removed after it.
+
+Hold on ``step_strobe``. The ECO stage had read that input at +7.4 ps of hold and 6.9 ps of setup, where sign-off read +5.7 and +6.4 on the same wires. Timing the final database in one-corner sessions on sign-off's own SPEF gave sign-off's figures to 0.01 ps; with both corners loaded, on sign-off's SPEF or the ECO's own extraction alike, it gave the ECO's. The difference is the port budgets' reference register: ``at_mean_arrival`` picks the register nearest the mean clock arrival at every loaded corner, so the flow's two-corner sessions count from ``g_lane[0].u_round_a.result[0]``, while sign-off counts from ``g_lane[1].u_lane_b.s1_two_hi_q[5]`` at FF and ``u_source_buffer.shadow_q[167]`` at SS. Their early latencies at FF differ by 1.65 ps. The ECO now measures that offset for each clock (``signoff_reference_offsets`` in ``flow/lib/eco.tcl``) and corrects the port inputs' hold margin (6.5 ps) and setup floor (0.5 ps) by it.
+
+The ECO's single flavour swaps on that path were measured on the release build, sign-off's way (hold at FF, setup at SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swap on the ``step_strobe`` path
+     - Hold
+     - Setup
+   * - none
+     - 5.74
+     - 6.40
+   * - capture register to SLVT
+     - 6.08
+     - 7.81
+   * - capture register to RVT
+     - 4.52
+     - 4.95
+   * - input buffer from LVT to RVT
+     - 7.60
+     - -0.86
+   * - a hold buffer from RVT to LVT
+     - 3.78
+     - 13.79
+
+So the ECO first takes a register that captures a port input short of the margin to SLVT, where both of its checks gain, and only then slows cells on the path. The corrected ECO alone, on release 2.0's routed block, gave sign-off +5.97 ps of hold and +5.77 ps of setup (``signoff run --only timing``).
+
+The run (commit fbb4b24) started from release 2.0's tree-stage database, whose inputs the change leaves as they were, and ran the route, ECO and final stages and then ``signoff run`` and the own checks. Global routing had no overflow and detailed routing ended without violations. The ECO read the clk ports' offsets at +1.67 ps of hold and +2.55 ps of setup, took nine capture registers to SLVT and slowed 16 cells on port paths. Sign-off::
+
+    SIGNOFF PASS sse_core_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=6753.3 wire_length_um=3.0246e+05 power_mw=48.927 period_ns=0.8
+             setup_slack_ns=0.002369 hold_slack_ns=0.006578
+
+    setup/func/SS  +2.4 ps  step_gate[15] to u_step_if.gate[15]
+    hold/func/FF   +6.6 ps  step_gate[1] to u_step_if.gate[1]
+    hold/shift/FF  +6.6 ps  step_gate[1] to u_step_if.gate[1]
+
+Every own check passed. ``scripts/hold_buffers.tcl`` counted 482 hold buffers (69 on the step interface, 196 on scan paths, 50 on the source stream, 42 on SRAM paths, 48 on APB, 56 other, 21 mixed), 46.8 um2 and 0.03 mW, where the release build had 837, 61.0 um2 and 0.07 mW. The MAC stages spread 70.4 ps, SLVT was 0.60% of cells, no register drove more than 19 loads, all 7,132 scan flip-flops shifted on their chains, and the spare cells kept 1.16% of the area with every register within 17.8 um of a spare flop. The clk tree's mean insertion was 334.1 ps at SS and 194.3 ps at FF, with 115.9 ps of skew at SS over every clock pin.
+
+Setup at SS fell from +4.2 to +2.4 ps, on a step input, where the ECO now spends the step inputs' setup for hold. That is the trade that the grade's 222 ps inside the block leaves: the step inputs' window between the two checks is about 14 ps.

@@ -276,3 +276,13 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, pass
      - 6,768
      - Release 2.0
+   * - 1.25 GHz run 4: hold repair with the kit's delay cells, ECO ports on sign-off's reference registers (route, ECO and final from release 2.0's tree stage)
+     - fbb4b24
+     - sign-off, PASS
+     - +2.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 router, pass
+     - 6,753
+     - 1.25 GHz grade
