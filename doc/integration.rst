@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. The figures in the tables below still come from the clean ``make signoff`` of release 1.2 (commit b0973f2) at 889 ps, unless they name release 2.0. Release 2.0, the 1.25 GHz grade, passed sign-off at 800 ps with +4.2 ps of setup at SS, +5.7 ps of hold at FF, 48.95 mW on the sustained workload, a mean clock insertion of 333.3 ps at SS and 193.8 ps at FF, and all 7,132 functional flip-flops on the scan chains (runs record "Release 2.0"). Its views were not yet written and checked.
+This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. The figures in the tables below still come from the clean ``make signoff`` of release 1.2 (commit b0973f2) at 889 ps, unless they name release 2.0. Release 2.0, the 1.25 GHz grade, passed sign-off at 800 ps with +3.3 ps of setup at SS, +6.8 ps of hold at FF, 48.93 mW on the sustained workload, 482 hold buffers, a mean clock insertion of 334.2 ps at SS and 194.4 ps at FF, and all 7,132 functional flip-flops on the scan chains (runs record "Release 2.0"). Its views were written by ``make views`` and compared by ``make view-checks`` on that build, the abstract LEF's 290 pins against release 1.3's among them.
 
 Views
 -----
@@ -177,5 +177,5 @@ The chip team should know of these, each of which is also in the runs record:
 - The SRAM views are typical only. Setup and hold of paths into and out of the SRAMs at SS and FF are estimates.
 - The step interface's inputs still carry 97 hold buffers, about six on each ``step_gate`` bit, because global routing reads their registers' clock about 10 ps later than it is routed. Setup on those inputs keeps at least 21 ps at SS.
 - In release 1.3 the nine flip-flops of the ECO are on no scan chain, and the 36 spare cells that it takes are tested only by functional patterns. Release 2.0 has the flag's flip-flops on the chains.
-- Release 2.0 keeps 5.7 ps of hold at FF on ``step_strobe``, 0.3 ps less than the 6 ps kept for the chip.
+- In release 2.0 the step inputs keep about 14 ps between setup at SS and hold at FF. The ECO keeps their hold at least 6.5 ps at FF and may spend their setup down to 0.5 ps for it; the release build kept +7.6 ps of setup and +6.8 ps of hold on them. A chip whose flat timing reads these inputs' setup more than that below the block's own views has no margin left there.
 - The ECO's detailed routing rewired 59 nets that the change did not touch, 41 of them clock nets, within M1 to M7. Sign-off passed on the result, and the clock figures moved by less than 1 ps, but the clock wiring of release 1.3 is not that of release 1.2.

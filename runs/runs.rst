@@ -286,3 +286,13 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, pass
      - 6,753
      - 1.25 GHz grade
+   * - Release 2.0, clean clone (three-pass hold repair, ECO ports on sign-off's reference registers)
+     - fbb4b24, signed off as 7545d1a
+     - sign-off, PASS; ``--release`` PASS
+     - +3.3
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router, pass
+     - 6,753
+     - Release 2.0

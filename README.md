@@ -8,34 +8,34 @@ The picture shows the routed block of release 2.0 (die 194.4 x 199.5 um): the fo
 
 ## Targets and results
 
-Release 2.0, the 1.25 GHz grade, was built from a clean clone of commit eee283e with an empty build folder by `make signoff`, which ended in **SIGNOFF PASS** for `signoff/sse_core_1g25.toml` with 28 checks passed and none open (the lock is not applicable outside the project's workspace, and `signoff lock` passes in it). The clone was advanced to 15535b2 before its sign-off step, which adds only the sign-off record `runs/signoff.csv` (written by `signoff run --record` from the third 800 ps run) and documents. Of the project's own checks, all passed but the hold buffer count, which is listed in `signoff/pending`. Two targets are missed and listed below. `make views`, `make view-checks`, `signoff run --release` and the DRC draws of seeds 11 to 13 were not run on this build. Figures come from that run unless the last column names a project script, and the runs records "1.25 GHz grade" and "Release 2.0" hold them. Timing figures that involve the SRAMs rest on their estimated slow and fast views.
+Release 2.0, the 1.25 GHz grade, was built from a clean clone of commit fbb4b24 with an empty build folder by `make signoff`, which ended in **SIGNOFF PASS** for `signoff/sse_core_1g25.toml` with 28 checks passed and none open, every own check passing (the lock is not applicable outside the project's workspace, and `signoff lock` passes in it). During the build the clone was advanced to 7545d1a, which only removes the hold buffer row from `signoff/pending`. The same clone then ran `make views`, `make view-checks`, `signoff run --release`, `signoff run --record` and the DRC draws of seeds 11, 12 and 13 (runs record "Release 2.0"). Figures come from that build unless the last column names a project script. Timing figures that involve the SRAMs rest on their estimated slow and fast views.
 
 | Target | Specification or goal | Release 2.0 (1.25 GHz) | Source |
 |---|---|---|---|
 | Sign-off at SS, TT and FF, both modes | SIGNOFF PASS | PASS, 28 checks | signoff |
-| Setup at SS, 800 ps, 5% OCV, 27 ps uncertainty | slack 0 or more | +4.2 ps (`step_gate[7]` into its register) | signoff slack |
-| Hold at FF, both modes | +6 ps kept for the chip | **+5.7 ps, missed** (`step_strobe` into its register; `step_gate[0]` and `[15]` at +6.0) | signoff slack |
+| Setup at SS, 800 ps, 5% OCV, 27 ps uncertainty | slack 0 or more | +3.3 ps (`u_regs.sram_address[3]` to `u_regs.response_data[8]`); step inputs +7.6 ps | signoff slack |
+| Hold at FF, both modes | +6 ps kept for the chip | +6.8 ps (`step_gate[7]` into its register; `step_strobe` +7.3 ps) | signoff slack |
 | Step interface | 578 ps outside, 222 ps inside | met | signoff slack, clocks |
 | Step time, strobe to last beat | at most 151 cycles | 141 cycles, every step | signoff bench |
 | Bit-exact results | every step, `STATUS` included | every run, on the RTL and both netlists | signoff bench, gatesim |
 | Equivalence | layout equals RTL | proved | signoff equiv, rtl |
-| Power on the sustained workload at 800 ps | at most 52.7 mW (goal) | 48.95 mW | signoff power, goals |
-| Cell area with spares | at most 7,010 um2 (goal) | 6,767.5 um2 | signoff placement, goals |
-| Hold buffers | at most 800 (goal), the step interface's counted apart | **837, missed** (69 on the step interface) | `scripts/hold_buffers.tcl` |
+| Power on the sustained workload at 800 ps | at most 52.7 mW (goal) | 48.93 mW | signoff power, goals |
+| Cell area with spares | at most 7,010 um2 (goal) | 6,753.3 um2 | signoff placement, goals |
+| Hold buffers | at most 800 (goal), the step interface's counted apart | 482 (69 on the step interface), 46.8 um2 | `scripts/hold_buffers.tcl` |
 | Outline | 38,780 to 38,790 um2 | 38,789 um2 (194.4 x 199.53 um) | signoff goals |
 | Cells | at most 98,000 | 48,564 synthesized | signoff size |
 | Static IR drop | at most 2% per rail | pass | signoff ir |
-| DRC, LVS, routing, crossings | clean | pass (default draw) | signoff |
+| DRC, LVS, routing, crossings | clean | pass (default draw and seeds 11, 12, 13) | signoff |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 29 of 30 and 20 of 20 | signoff coverage, mutants |
-| SLVT share | at most 32% | 0.50% | `scripts/vt_share.tcl` |
-| MAC stage balance, routed | within 80.0 ps | 76.8 ps | `scripts/stage_balance.tcl` |
+| SLVT share | at most 32% | 0.68% | `scripts/vt_share.tcl` |
+| MAC stage balance, routed | within 80.0 ps | 68.7 ps | `scripts/stage_balance.tcl` |
 | Register fanout | at most 24 loads | at most 19 | `scripts/register_fanout.tcl` |
 | Scan | every flip-flop but the spares on a chain, every chain shifts | 7,132 flip-flops on 8 chains, none off; the 74 spare flops off | `scripts/scan_shift.sh` |
 | Spare cells | 1 to 2% of the cell area, every register within 20 um of a spare flop | 77.65 um2 (1.16%), worst register 17.8 um from one | `scripts/spare_cells.tcl` |
-| Clock tree | | mean insertion 333.3 ps at SS and 193.8 ps at FF, skew 111.3 ps at SS over every clock pin | `scripts/clock_report.tcl` |
-| LEF pins equal release 1.3's | names, order, layers, shapes | not run on this build (the check is `make view-checks`) | `scripts/views/lef_pins.py` |
+| Clock tree | | mean insertion 334.2 ps at SS and 194.4 ps at FF, skew 114.9 ps at SS over every clock pin | `scripts/clock_report.tcl` |
+| LEF pins equal release 1.3's | names, order, layers, shapes | equal: 290 pins compared, 0 differences (`make view-checks`) | `scripts/views/lef_pins.py` |
 
-Release 1.3 keeps its own table of figures in the runs record "Release 1.3": setup +24.2 ps at 889 ps, hold +7.0 ps, 45.21 mW, 6,678.2 um2, 626 hold buffers.
+Release 1.3 keeps its own table of figures in the runs record "Release 1.3": setup +24.2 ps at 889 ps, hold +7.0 ps, 45.21 mW, 6,678.2 um2, 626 hold buffers. The first build of release 2.0 (eee283e) missed hold at FF (+5.7 ps) and the hold buffer goal (837); the runs record "Release 2.0" keeps its figures.
 
 ## Releases
 
@@ -47,13 +47,13 @@ The repository carries no tags, so each release is recorded here by its commit. 
 | 1.1 | 1a5ec0b | clean `make signoff` (SIGNOFF PASS, 28 checks) and `signoff run --release` on that commit; runs record "Release 1.1" | hold repair after global routing only, scan chains reordered by clock leaf, the ungated registers' tree balanced to the mean arrival: hold buffers from 8,296 to 614, cell area from 7,157.9 to 6,596.8 um2, power from 45.89 to 44.97 mW. RTL, testbench and limits unchanged |
 | 1.2 | b0973f2 | clean `make signoff` (SIGNOFF PASS, 28 checks) and `signoff run --release` on that commit; runs record "Release 1.2" | base layers for metal-only ECOs: 49 groups of spare cells (714 cells, 74 flip-flops, 77.7 um2), placed and fixed by the flow, and minimum timing models beside the maximum ones. RTL, testbench, limits, outline, pin order and routed layers unchanged |
 | 1.3 | 14b019b | clean `make signoff` (SIGNOFF PASS, 29 checks, frozen and equivalence among them) and `signoff run --release` on that commit; runs record "Release 1.3" | `STATUS.saturated` (bit 4) by a metal-only ECO on the routed base of release 1.2: 36 spare cells (9 flip-flops) taken, 143 nets rerouted on M1 to M7, no cell added, removed, moved or resized. The RTL and testbench change is a patch in `eco/` on the frozen sources; limits, outline, pins and views' ports unchanged. Built as the base of b0973f2 (`make base`), the ECO stage and the synthesis of the patched RTL |
-| 2.0 | 15535b2 (built from eee283e) | clean `make signoff` (SIGNOFF PASS, 28 checks); views, view checks, `--release` and the DRC seed draws not yet run; runs record "Release 2.0" | the 1.25 GHz grade (800 ps): the saturation flag folded into the RTL, the round stage restructured, the SRAM's slow and fast views estimated, the step registers at their pins and the shadow buffer at the east pins. Outline, pins, cycle timing and spare cells as in 1.3, which stays the 1.125 GHz grade and is built from its own commit |
+| 2.0 | 7545d1a (built from fbb4b24) | clean `make signoff` (SIGNOFF PASS, 28 checks, every own check passing), `make views`, `make view-checks`, `signoff run --release`, `--record` and the DRC draws of seeds 11 to 13 on that clone; runs record "Release 2.0" | the 1.25 GHz grade (800 ps): the saturation flag folded into the RTL, the round stage restructured, the SRAM's slow and fast views estimated, the step registers at their pins, the shadow buffer at the east pins, hold repaired with the kit's delay cells and the ECO timing port inputs from sign-off's reference registers. Outline, pins, cycle timing and spare cells as in 1.3, which stays the 1.125 GHz grade and is built from its own commit |
 
 ## Status
 
-Release 2.0 passes sign-off at 800 ps and misses two project targets, each listed in `signoff/pending` or here with its figure. Hold at FF is +5.7 ps on `step_strobe` against the 6 ps that the block keeps for the chip. The step inputs have a window of about 12 ps between setup at SS and hold at FF, because their budget leaves 222 ps inside the block and a hold buffer costs about 28 ps at SS for 13 ps at FF. The third run read +4.6 ps on a scan input, which the fourth fixed with a larger hold margin at global routing. The hold buffer count is 837 against the goal of 800 (768 without the step interface's 69). Neither has had three attempts yet. The placed stage balance in `make test` reads 96.2 ps against 80 ps (the routed block meets it), as the pending row says.
+Release 2.0 passes sign-off at 800 ps and meets every target of the grade. Its step inputs keep a window of about 14 ps between setup at SS and hold at FF, because their budget leaves 222 ps inside the block: the ECO spends their setup for hold and may leave it as low as 0.5 ps (7.6 ps in this build). The placed stage balance in `make test` reads 96.2 ps against 80 ps (the routed block meets it), as its row in `signoff/pending` says. The build's detailed routing differed from that of the fourth 800 ps run, whose inputs were the same and whose global routing was identical, so a rebuild may land a few picoseconds either way; both signed off.
 
-Not yet run on the release build: `make views` and `make view-checks` (so the LEF pin comparison with release 1.3 has been run only on release 1.3's own LEF), `signoff run --release`, and the DRC draws of seeds 11, 12 and 13. A rebuild of release 1.3 from 14b019b and of release 1.2 by `make base` was not repeated for this release. The weaknesses carried over are listed in the runs records and the integration notes: the SRAM views are estimates, and the lane clock-gate mutant survives sign-off's draw.
+A rebuild of release 1.3 from 14b019b and of release 1.2 by `make base` was not repeated for this release. The weaknesses carried over are listed in the runs records and the integration notes: the SRAM views are estimates, and the lane clock-gate mutant survives sign-off's draw.
 
 ## Using it
 
@@ -61,7 +61,7 @@ The test command is
 
     make test
 
-It runs the model's checks, the unit benches of the MAC lane (with its open clock gate that must be caught) and of the round stage, the four-state reset simulation, `signoff` on the testbench (lock, design, bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT, scan shift and spare cell checks on that placed database. It took under 16 minutes from a clean clone with an empty HOME on this machine (15 cores), run with four flow threads beside a sign-off. `make signoff` builds the release: the whole flow into `build/sse_core/` (`make final`), then the sign-off of `signoff/sse_core_1g25.toml` into `build/signoff/sse_core_1g25/` and the project's own checks. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list. It took 68 minutes from a clean checkout of release 2.0 with an empty build folder. On such a build, `make correlation` times the final database under each stage's parasitics against the sign-off run, and `STOP_AFTER_GROUTE=1 make route` ends a trial at global routing with its setup paths by class (`flow/lib/path_classes.tcl`). `scripts/path_classes.tcl` gives the same table for any saved database.
+It runs the model's checks, the unit benches of the MAC lane (with its open clock gate that must be caught) and of the round stage, the four-state reset simulation, `signoff` on the testbench (lock, design, bench, coverage and mutants), the flow through detailed placement with the floorplan check and the early sign-off run, and the stage-balance, SLVT, scan shift and spare cell checks on that placed database. It took under 16 minutes from a clean clone with an empty HOME on this machine (15 cores), run with four flow threads beside a sign-off. `make signoff` builds the release: the whole flow into `build/sse_core/` (`make final`), then the sign-off of `signoff/sse_core_1g25.toml` into `build/signoff/sse_core_1g25/` and the project's own checks. It runs every check and then fails if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list. It took 65 minutes from a clean checkout of release 2.0 with an empty build folder, beside other runs. On such a build, `make correlation` times the final database under each stage's parasitics against the sign-off run, and `STOP_AFTER_GROUTE=1 make route` ends a trial at global routing with its setup paths by class (`flow/lib/path_classes.tcl`). `scripts/path_classes.tcl` gives the same table for any saved database.
 
 The SRAM's slow and fast timing views are estimates that `scripts/sram_views.py` derives from the kit's typical view into `build/sse_core/sram_views/` (`make sram-views`, which synthesis and sign-off need). No kit file is copied into the repository.
 
