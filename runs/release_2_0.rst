@@ -91,4 +91,4 @@ The first clean build of the grade, from commit eee283e (signed off as 15535b2, 
 What failed or was not run
 --------------------------
 
-Nothing of the release failed. Not run for this release: rebuilds of release 1.3 from 14b019b and of release 1.2 by ``make base`` (both were last run in the release 1.3 work), and ``make correlation``. The build's detailed routing differed from that of the fourth 800 ps run although their inputs were equal and their global routing identical, so the slacks of a rebuild may move by a few picoseconds; the ECO then repairs the port inputs against sign-off's own reference registers. The placed stage balance in ``make test`` (96.2 ps against 80 ps) stays in ``signoff/pending``, since the bar applies to the routed block, which met it at 68.7 ps.
+Nothing of the release failed. Release 1.3 was rebuilt from a clean clone checked out at 14b019b: its ``make signoff`` built release 1.2's base by ``make base`` and the ECO on it, and ended "SIGNOFF PASS sse_core: 29 passed" with every own check passing, at setup +24.2 ps, hold +7.0 ps, 6,678.2 um2 and 45.21 mW, as recorded for release 1.3. ``make correlation`` was not run on the release 2.0 build. ``.ci/run`` passed on a clean clone of 4c2df93 with an empty HOME in 12 minutes (four flow threads, beside other runs). The build's detailed routing differed from that of the fourth 800 ps run although their inputs were equal and their global routing identical, so the slacks of a rebuild may move by a few picoseconds; the ECO then repairs the port inputs against sign-off's own reference registers. The placed stage balance in ``make test`` (96.2 ps against 80 ps) stays in ``signoff/pending``, since the bar applies to the routed block, which met it at 68.7 ps.

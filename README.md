@@ -53,7 +53,7 @@ The repository carries no tags, so each release is recorded here by its commit. 
 
 Release 2.0 passes sign-off at 800 ps and meets every target of the grade. Its step inputs keep a window of about 14 ps between setup at SS and hold at FF, because their budget leaves 222 ps inside the block: the ECO spends their setup for hold and may leave it as low as 0.5 ps (7.6 ps in this build). The placed stage balance in `make test` reads 96.2 ps against 80 ps (the routed block meets it), as its row in `signoff/pending` says. The build's detailed routing differed from that of the fourth 800 ps run, whose inputs were the same and whose global routing was identical, so a rebuild may land a few picoseconds either way; both signed off.
 
-A rebuild of release 1.3 from 14b019b and of release 1.2 by `make base` was not repeated for this release. The weaknesses carried over are listed in the runs records and the integration notes: the SRAM views are estimates, and the lane clock-gate mutant survives sign-off's draw.
+Release 1.3 still builds from its commit: a clean clone checked out at 14b019b ran `make signoff`, which rebuilt release 1.2's base by `make base` and the ECO on it, and ended in SIGNOFF PASS with 29 checks and every own check passing, at release 1.3's figures (setup +24.2 ps, hold +7.0 ps, 6,678.2 um2, 45.21 mW). The weaknesses carried over are listed in the runs records and the integration notes: the SRAM views are estimates, and the lane clock-gate mutant survives sign-off's draw.
 
 ## Using it
 
