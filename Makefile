@@ -1,25 +1,23 @@
-# Sign-off levels: the main line builds the compact derivative. The first outline's 1.25 GHz
-# grade (LEVEL=sse_core_1g25) is released from its own commit; its files stay here so that the
-# project's checks can be given either level's targets.
-LEVEL       ?= sse_core_compact
-LEVELS      := sse_core_compact sse_core_1g25
+# Sign-off levels, one for each grade of the block. Each level names its own files exactly, since
+# sse_core is a prefix of the others' names: flow/LEVEL, constraints/LEVEL, designs/LEVEL.json,
+# build/LEVEL and signoff/LEVEL.toml. The two first-outline levels share flow/first_outline.
+#   sse_core          the specification's grade, 1.125 GHz on the first outline
+#   sse_core_1g25     1.25 GHz on the first outline
+#   sse_core_compact  1.125 GHz on the compact outline
+# make signoff builds and signs off every level unless LEVEL names one; every other target works
+# on one level, sse_core unless LEVEL says otherwise.
+LEVELS      := sse_core sse_core_1g25 sse_core_compact
+SIGNOFF_LEVELS := $(if $(filter undefined,$(origin LEVEL)),$(LEVELS),$(LEVEL))
+LEVEL       ?= sse_core
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is one of $(LEVELS))
 endif
 DESIGN      := sse_core
-LEVEL_DIR_sse_core_compact   := flow/sse_core_compact
-LEVEL_DIR_sse_core_1g25      := flow/sse_core
-DESIGN_JSON_sse_core_compact := design.json
-DESIGN_JSON_sse_core_1g25    := designs/sse_core_1g25.json
-BUILD_sse_core_compact       := build/sse_core_compact
-BUILD_sse_core_1g25          := build/sse_core
-SDC_sse_core_compact         := constraints/compact/sse_core_func.sdc constraints/compact/sse_core_shift.sdc
-SDC_sse_core_1g25            := constraints/sse_core_func.sdc constraints/sse_core_shift.sdc
-
-LEVEL_DIR   := $(LEVEL_DIR_$(LEVEL))
-DESIGN_JSON ?= $(DESIGN_JSON_$(LEVEL))
-BUILD       ?= $(BUILD_$(LEVEL))
+LEVEL_DIR   := flow/$(LEVEL)
+DESIGN_JSON := designs/$(LEVEL).json
+BUILD       := build/$(LEVEL)
 SETUP       := $(LEVEL_DIR)/setup.tcl
+SHARED_DIR  := flow/first_outline
 FLOW        := flow/lib
 OPENROAD    := openroad -no_init -no_splash -exit
 PYTHON_EXE  ?= python3
@@ -30,11 +28,10 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SDC := $(SDC_$(LEVEL))
-# A level's setup may source the first outline's.
-# A level's own script, and the first outline's that it may source
-level_files = $(sort $(wildcard $(LEVEL_DIR)/$(1)) flow/sse_core/$(1))
-COMMON := $(sort $(SETUP) flow/sse_core/setup.tcl) $(FLOW)/common.tcl $(SDC)
+SDC := constraints/$(LEVEL)/sse_core_func.sdc constraints/$(LEVEL)/sse_core_shift.sdc
+# A level's own script, and the shared one that it sources
+level_files = $(LEVEL_DIR)/$(1) $(wildcard $(SHARED_DIR)/$(1))
+COMMON := $(SETUP) $(SHARED_DIR)/setup.tcl $(FLOW)/common.tcl $(SDC)
 
 .PHONY: synth floorplan place cts route final eco image image-final flow-ci check-floorplan signoff-early clean FORCE
 
@@ -66,7 +63,7 @@ sram-views: $(SRAM_VIEWS)/factors.txt
 $(SRAM_VIEWS)/factors.txt: scripts/sram_views.py
 	python3 scripts/sram_views.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(SRAM_VIEWS)
 
-$(BUILD)/hash/synth: $(RTL) $(DESIGN_JSON) $(sort $(SETUP) flow/sse_core/setup.tcl) $(FLOW)/synth.tcl $(SRAM_VIEWS)/factors.txt FORCE
+$(BUILD)/hash/synth: $(RTL) $(DESIGN_JSON) $(SETUP) $(SHARED_DIR)/setup.tcl $(FLOW)/synth.tcl $(SRAM_VIEWS)/factors.txt FORCE
 	$(content_hash)
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth
 	@mkdir -p $(BUILD)/logs
@@ -132,8 +129,8 @@ flow-ci: check-floorplan signoff-early
 check-floorplan: $(BUILD)/4_gplace.odb
 	scripts/own_check.sh floorplan_placed env DB=$(BUILD)/4_gplace.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
-SIGNOFF_NAME   ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_NAME   := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 signoff-early: $(BUILD)/4_gplace.odb
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(BUILD)/4_gplace.odb --out build/signoff-early/$(LEVEL)
@@ -141,33 +138,41 @@ signoff-early: $(BUILD)/4_gplace.odb
 clean:
 	rm -rf $(BUILD)
 
-# Routed base of a release, rebuilt from its commit in a folder of its own, as the start of a
-# metal-only ECO: make base BASE_COMMIT=<commit> [BASE_DIR=...] gives BASE_DIR/sse_core/10_final.odb
-# and .def. The thread count is pinned in the setup, so two builds give the same layout.
+# Routed base of a release, rebuilt from its commit as the start of a metal-only ECO:
+# make base BASE_COMMIT=<commit> [LEVEL=<level>] gives build/base-<commit>-<level>/<level>/10_final.odb
+# and .def, with their hashes. The thread count is pinned in the setup, so two builds give the
+# same layout.
 BASE_COMMIT ?=
-BASE_DIR    ?= build/base-$(BASE_COMMIT)
 
 .PHONY: base
 base:
 	@test -n "$(BASE_COMMIT)" || { echo "make base: give BASE_COMMIT, a release's commit from the README"; exit 1; }
-	rm -rf $(BASE_DIR)/source
-	mkdir -p $(BASE_DIR)/source
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
-	$(MAKE) -C $(BASE_DIR)/source BUILD=$(abspath $(BASE_DIR))/$(DESIGN) $(abspath $(BASE_DIR))/$(DESIGN)/10_final.gds
-	sha256sum $(BASE_DIR)/$(DESIGN)/10_final.def | tee $(BASE_DIR)/$(DESIGN)/10_final.def.sha256
+	scripts/base.sh $(BASE_COMMIT) $(if $(filter command line,$(origin LEVEL)),$(LEVEL))
 
 # Tests: the model, the lane and round units, the bench through signoff, the flow through placement and the
 # project's own checks. This is the README's test command and what CI runs.
 .PHONY: test model-check unit-check bench-check four-state placed-checks signoff own-checks views
 
-test: model-check unit-check four-state bench-check flow-ci placed-checks $(if $(filter sse_core_compact,$(LEVEL)),levels-self-test)
+test: model-check unit-check four-state bench-check flow-ci placed-checks levels-self-test levels-early
 
-# The derivative's floorplan check must fail with the first outline's targets and its spare check
-# on a copy without one group.
+# Each level's floorplan check must fail with another outline's targets, and its spare check on a
+# copy without one group.
+OTHER_TARGETS_sse_core         := flow/sse_core_compact/targets.tcl
+OTHER_TARGETS_sse_core_1g25    := flow/sse_core_compact/targets.tcl
+OTHER_TARGETS_sse_core_compact := flow/sse_core/targets.tcl
 .PHONY: levels-self-test
 levels-self-test: $(BUILD)/6_dplace.odb
-	bash tests/levels/floorplan_targets.sh $(BUILD)/4_gplace.odb
-	bash tests/levels/spare_group.sh $(BUILD)/6_dplace.odb
+	bash tests/levels/floorplan_targets.sh $(BUILD)/4_gplace.odb $(SETUP) $(OTHER_TARGETS_$(LEVEL))
+	bash tests/levels/spare_group.sh $(BUILD)/6_dplace.odb $(SETUP)
+
+# The other levels' constraints against their limits, on each one's synthesized netlist
+EARLY_LEVELS := $(filter-out $(LEVEL),$(LEVELS))
+.PHONY: levels-early
+levels-early: $(addprefix levels-early-,$(EARLY_LEVELS))
+levels-early-%:
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u SETUP -u DESIGN_JSON -u BUILD -u FINAL \
+	  make --no-print-directory LEVEL=$* SETUP=flow/$*/setup.tcl DESIGN_JSON=designs/$*.json BUILD=build/$* build/$*/1_synth.v
+	signoff run -j 4 signoff/$*.toml --early build/$*/1_synth.v --out build/signoff-early/$*
 
 model-check:
 	python3 model/test_model.py
@@ -192,14 +197,19 @@ placed-checks: $(BUILD)/6_dplace.odb
 # Sign-off: every stage to GDS, the whole signoff run and the project's own checks on the final
 # database. Every check runs even after a failure, and the target fails at the end if sign-off
 # ends in FAIL or ERROR or an own check fails that signoff/pending does not list.
-FINAL ?= $(BUILD)
+FINAL := $(BUILD)
 
+ifeq ($(words $(SIGNOFF_LEVELS)),1)
 signoff: $(FINAL)/10_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL $(LEVEL)"; fi; \
 	exit $$status
+else
+signoff:
+	bash scripts/signoff_levels.sh $(SIGNOFF_LEVELS)
+endif
 
 own-checks: $(FINAL)/10_final.gds
 	failed=""; \
@@ -226,7 +236,7 @@ views: $(FINAL)/10_final.gds
 # Hand-off views read back against the final database and the sign-off run. Every comparison
 # runs, and the target fails at the end if any of them failed.
 VIEW_DIR    ?= $(FINAL)/views
-SIGNOFF_RUN ?= build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_RUN := build/signoff/$(SIGNOFF_NAME)
 VIEW_CHECKS ?= $(FINAL)/view_checks
 # Pins of release 1.3's abstract LEF, which every grade keeps. The derivative respaces its north
 # pins over the shorter edge, so there only their order, layers and shapes are compared.

@@ -49,8 +49,8 @@
   "macros": ["fakeram7_2048x39"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/sse_core/setup.tcl",
-    "sdc": ["constraints/sse_core_func.sdc"]
+    "config": "flow/sse_core_1g25/setup.tcl",
+    "sdc": ["constraints/sse_core_1g25/sse_core_func.sdc"]
   },
   "goal": {"figure": "bench_step_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

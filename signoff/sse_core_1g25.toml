@@ -3,17 +3,17 @@ include = "signoff/sse_core_1g25.limits.toml"
 design = "designs/sse_core_1g25.json"
 
 [files]
-synth = "build/sse_core/1_synth.v"
-odb = "build/sse_core/10_final.odb"
-gds = "build/sse_core/10_final.gds"
+synth = "build/sse_core_1g25/1_synth.v"
+odb = "build/sse_core_1g25/10_final.odb"
+gds = "build/sse_core_1g25/10_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sse_core_func.sdc"]
+sdc = ["constraints/sse_core_1g25/sse_core_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sse_core_shift.sdc"]
+sdc = ["constraints/sse_core_1g25/sse_core_shift.sdc"]
 
 # The scan ports carry no budget in functional mode in the limits. Chains 0 to 3 and 5 to 7
 # shift on clk and are given the source stream's budget there, chain 4 shifts on pclk and
@@ -32,7 +32,7 @@ load_ff = 5
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
-lib = { slow = "build/sse_core/sram_views/fakeram7_2048x39_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib", fast = "build/sse_core/sram_views/fakeram7_2048x39_fast.lib" }
+lib = { slow = "build/sse_core_1g25/sram_views/fakeram7_2048x39_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib", fast = "build/sse_core_1g25/sram_views/fakeram7_2048x39_fast.lib" }
 
 # scan chains are stitched after placement
 [[inserted]]

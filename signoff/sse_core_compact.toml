@@ -1,6 +1,6 @@
 # Sign-off configuration of the solver core, compact derivative at 1.125 GHz
 include = "signoff/sse_core_compact.limits.toml"
-design = "design.json"
+design = "designs/sse_core_compact.json"
 
 [files]
 synth = "build/sse_core_compact/1_synth.v"
@@ -9,11 +9,11 @@ gds = "build/sse_core_compact/10_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/compact/sse_core_func.sdc"]
+sdc = ["constraints/sse_core_compact/sse_core_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/compact/sse_core_shift.sdc"]
+sdc = ["constraints/sse_core_compact/sse_core_shift.sdc"]
 
 # The scan ports carry no budget in functional mode in the limits. Chains 0 to 3 and 5 to 7
 # shift on clk and are given the source stream's budget there, chain 4 shifts on pclk and

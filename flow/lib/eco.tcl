@@ -83,6 +83,23 @@ proc path_cells_of {ends} {
   return $names
 }
 
+# Cells to SLVT, each kept only while hold through it stays above the floor; gives the number kept
+proc swap_to_slvt {names floor} {
+  set changed 0
+  foreach name $names {
+    set master [get_property [get_cells $name] ref_name]
+    set twin [vt_twin $master SL]
+    if {$twin eq ""} continue
+    swap_cell $name $twin
+    if {[worst_slack_through [get_cells $name] min] < $floor} {
+      swap_cell $name $master
+      continue
+    }
+    incr changed
+  }
+  return $changed
+}
+
 # Setup: cells on paths under the margin at the slow corner go to SLVT, worst path first, while
 # the worst hold slack through the cell stays above the hold floor. find_timing_paths and
 # worst_slack take and give the SDC's unit (ps); a path end's slack is in seconds.
@@ -95,18 +112,7 @@ proc eco_setup_swaps {margin_ps hold_floor_ps rounds} {
     if {![llength $ends]} break
     # Path objects do not outlive a swap, so the cells are gathered first.
     set names [path_cells_of $ends]
-    set changed 0
-    foreach name $names {
-      set master [get_property [get_cells $name] ref_name]
-      set twin [vt_twin $master SL]
-      if {$twin eq ""} continue
-      swap_cell $name $twin
-      if {[worst_slack_through [get_cells $name] min] < $floor} {
-        swap_cell $name $master
-        continue
-      }
-      incr changed
-    }
+    set changed [swap_to_slvt $names $floor]
     utl::info FLW 80 [format "setup round %d: %d endpoints under %.0f ps, %d cells to SLVT, worst setup now %.1f ps" \
       $round [llength $ends] $margin_ps $changed [worst_slack -max]]
     if {!$changed} break
@@ -172,18 +178,7 @@ proc eco_stage_swaps {band_ps margin_ps hold_floor_ps rounds} {
       }
     }
     if {!$ends} break
-    set changed 0
-    foreach name $names {
-      set master [get_property [get_cells $name] ref_name]
-      set twin [vt_twin $master SL]
-      if {$twin eq ""} continue
-      swap_cell $name $twin
-      if {[worst_slack_through [get_cells $name] min] < $floor} {
-        swap_cell $name $master
-        continue
-      }
-      incr changed
-    }
+    set changed [swap_to_slvt $names $floor]
     utl::info FLW 87 [format "stage round %d: worst slack by stage %s, %d endpoints under %.1f ps, %d cells to SLVT" \
       $round [dict map {stage slack} $worst { format %.1f $slack }] $ends $goal $changed]
     if {!$changed} break

@@ -1,2 +1,2 @@
 # sse_core compact derivative: the first outline's mac_stages script, on this level's settings
-source [file join [file dirname [info script]] .. sse_core mac_stages.tcl]
+source [file join [file dirname [info script]] .. first_outline mac_stages.tcl]

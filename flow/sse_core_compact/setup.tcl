@@ -1,16 +1,8 @@
 # sse_core compact derivative settings, read by yosys and openroad
 
 # The derivative keeps the first outline's libraries, scan, routing layers and repair margins.
-source [file join [file dirname [info script]] .. sse_core setup.tcl]
-set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/sse_core_compact"}]
-set sram_view_dir [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "$build_dir/sram_views"}]
-set macro_libs [lmap macro $macro_masters { string cat $sram_view_dir/${macro}_slow.lib }]
-
-# synthesis
-set clock_period_ps 889
-
-# constraints by mode, the first one used by the flow
-set sdc_modes {func constraints/compact/sse_core_func.sdc shift constraints/compact/sse_core_shift.sdc}
+source [file join [file dirname [info script]] .. first_outline setup.tcl]
+level_setup sse_core_compact 889
 
 # floorplan
 # The outline is sized from the die area goal of 31,800 um2, not from a utilization figure.

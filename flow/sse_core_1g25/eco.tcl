@@ -1,0 +1,2 @@
+# sse_core_1g25: the first outline's eco script, shared with sse_core
+source [file join [file dirname [info script]] .. first_outline eco.tcl]

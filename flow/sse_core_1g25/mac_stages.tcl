@@ -1,0 +1,2 @@
+# sse_core_1g25: the first outline's mac_stages script, shared with sse_core
+source [file join [file dirname [info script]] .. first_outline mac_stages.tcl]

@@ -1,0 +1,5 @@
+# sse_core_1g25 settings: the 1.25 GHz grade on the first outline, read by yosys and openroad.
+# The outline, macros, channels, pins, grid, spare plan and scan plan are the first outline's,
+# shared with sse_core.
+source [file join [file dirname [info script]] .. first_outline setup.tcl]
+level_setup sse_core_1g25 800
