@@ -47,7 +47,7 @@ flow() {
 # flows, two at a time
 : > "$out/flows_done"
 running=0
-for level in "${levels[@]}"; do
+{ for level in "${levels[@]}"; do
   if [[ $running -ge 2 ]]; then
     wait -n
     running=$((running - 1))
@@ -55,7 +55,7 @@ for level in "${levels[@]}"; do
   echo "flow $level: started $(date +%T), log $out/$level.flow.log"
   flow "$level" &
   running=$((running + 1))
-done &
+done; wait; } &
 flows=$!
 
 # sign-off runs, one at a time, in the order the flows finish

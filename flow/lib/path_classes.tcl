@@ -2,7 +2,7 @@
 # clock skew on each class's worst path and what an SLVT swap of the failing paths would buy.
 # Sourced by a flow stage, or by scripts/path_classes.tcl on a saved database.
 
-source [file join [file dirname [info script]] .. sse_core mac_stages.tcl]
+source [file join [file dirname $::env(SETUP)] mac_stages.tcl]
 
 set path_class_order {round S1 S2 S3 S4 sram_read sram_write step stream apb crossing reset clock_gate other}
 
@@ -42,24 +42,36 @@ proc path_class {start end start_clock end_clock} {
 
 # launch and capture clock network delays of one path, from its full report
 proc path_clock_delays {path_end} {
+  # The session keeps the format of the last report_checks. The clock-expanded report that
+  # report_stage writes lists the tree's buffers and has no clock network delay line, so the
+  # format is set here.
+  sta::set_report_path_format full
   sta::redirect_string_begin
   sta::report_path_end $path_end
   set text [sta::redirect_string_end]
+
   # the increment comes first on a report line
-  # A path from an input port whose delay is set against a register's arrival has no launch
-  # latency line, and one to an output port none for the capture.
   set lines [split $text "\n"]
   set split_at [lsearch -regexp $lines {data arrival time}]
   if {$split_at < 0} { return {} }
   set found {}
   foreach part [list [lrange $lines 0 $split_at] [lrange $lines $split_at end]] {
     set match [regexp -all -line -inline {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} [join $part "\n"]]
-    lappend found [expr {[llength $match] == 2 ? [lindex $match 1] : "nan"}]
+    # A missing delay is kept as "-". Tcl reads the string "nan" as a number, and an expr
+    # that returns it stops with a domain error.
+    if {[llength $match] == 2} {
+      lappend found [lindex $match 1]
+    } else {
+      lappend found -
+    }
   }
   return $found
 }
 
-proc fmt {value} { expr {$value eq "nan" ? "-" : [format %.1f $value]} }
+proc fmt {value} {
+  if {![string is double -strict $value]} { return - }
+  format %.1f $value
+}
 
 proc path_instances {path_end} {
   set names {}
@@ -158,7 +170,10 @@ proc report_path_classes {file {corner slow}} {
       swap_back $undo
       set swapped [format "SLVT %d cells: %.1f ps" [expr {[llength $undo] / 2}] $after]
     }
-    set skew [expr {[string is double -strict $launch] && [string is double -strict $capture] && $launch ne "nan" && $capture ne "nan" ? [format %.1f [expr {$capture - $launch}]] : "-"}]
+    set skew -
+    if {[string is double -strict $launch] && [string is double -strict $capture]} {
+      set skew [format %.1f [expr {$capture - $launch}]]
+    }
     lappend lines [format "%-11s %8.1f %6d %6d %8s %8s %8s  %s -> %s  %s" $class $slack $below_zero \
       $below_margin [fmt $launch] [fmt $capture] $skew $start_name $end_name $swapped]
   }

@@ -71,7 +71,19 @@ report_stage 8_groute
 # paths by class.
 if {[info exists ::env(STOP_AFTER_GROUTE)] && $::env(STOP_AFTER_GROUTE)} {
   source [file dirname [info script]]/path_classes.tcl
-  report_path_classes $stage_dir/reports/8_groute_classes.txt slow
+  set classes_report $stage_dir/reports/8_groute_classes.txt
+  if {[catch {report_path_classes $classes_report slow} message]} {
+    utl::error FLW 64 "path class report failed: $message"
+  }
+  set class_lines 0
+  if {[file exists $classes_report]} {
+    set handle [open $classes_report]
+    set class_lines [llength [split [string trim [read $handle]] \n]]
+    close $handle
+  }
+  if {$class_lines <= [llength $path_class_order]} {
+    utl::error FLW 65 "$classes_report has $class_lines lines, expected a header and one for each of [llength $path_class_order] classes"
+  }
   exit 0
 }
 detailed_route -output_drc $stage_dir/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
