@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, and later by a second reading. Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix or the reason for none, and the test or run that covers it.
+The plan was reviewed before design work by reading it against the requirements, and later by a second reading. The plan for release 3.1, every grade built from the main line, was read against the project as released in 3.0 (rows M1 to M9). Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,48 @@ The plan was reviewed before design work by reading it against the requirements,
      - moderate
      - The main line builds the derivative (``LEVEL`` defaults to ``sse_core_compact``). Releases 2.0 and 1.3 are built from their own commits. The derivative's constraints lie in ``constraints/compact/``, and each level names its own files in the Makefile.
      - A clean ``make signoff`` of the main line (runs record "Release 3.0"); ``make base BASE_COMMIT=7545d1a`` (runs record "Release 2.0", section "Reproducibility")
+   * - M1
+     - Every grade from the main line: an all-level target sent every level into one build folder. The Makefile exported ``BUILD`` and ``DESIGN_JSON`` set with ``?=``, so a child ``make LEVEL=sse_core_1g25 signoff`` under a parent at the default level took the parent's folder and design file, three flows raced in one folder, and each configuration signed off a database built for another.
+     - serious
+     - Each level's make is given its setup, design file, build folder, configuration and sign-off folder on its command line (``scripts/signoff_levels.sh``), with the parent's make flags and level variables cleared. The Makefile sets them with ``:=``, so an exported value never reaches a level.
+     - The all-level ``make signoff`` of release 3.1 from a clean clone, each level's log naming its folders, and figures that differ by level (runs record "Release 3.1")
+   * - M2
+     - ``make base`` of a level collided and broke older releases. Every level of a commit landed in ``build/base-C/sse_core/``, an exported ``LEVEL=sse_core`` stopped release 3.0's commit at its own level check, and an exported design file path broke commits without it.
+     - serious
+     - ``scripts/base.sh`` builds into ``build/base-COMMIT-LEVEL``, clears the parent's make flags, level variables and thread override for the inner make, and passes ``LEVEL`` only to a commit whose Makefile lists that level. Without ``LEVEL`` a commit builds its own default.
+     - ``make base`` of each 3.1 level against its release build, and of 6d6c8ff and b0973f2 against theirs (runs record "Release 3.1")
+   * - M3
+     - A release at four threads and a ``make base`` at eight give different layouts, since the flow repeats only at its pinned count.
+     - serious
+     - The count stays pinned at eight in the shared setup. The all-level sign-off and ``make base`` clear ``FLOW_THREADS``, so no release or base build can override it. The compact level's closure is reopened wherever the flow library changes.
+     - The ``make base`` byte comparison of M2
+   * - M4
+     - Three flows at once need about 57 GB at detailed routing against the machine's 47 GB, and three sign-off runs at ``-j 8`` beside them oversubscribe 15 cores, so one killed level would fail the whole target.
+     - serious
+     - At most two flows run at once, the sign-off runs follow one another as the flows finish, and the target names the level and the part (flow or sign-off) that failed.
+     - The all-level ``make signoff`` of release 3.1, its time and the machine's peak memory in the runs record
+   * - M5
+     - The 800 ps closure counted on a gain that does not apply. The compact level's lower insertion came from one tree level less on the narrower die, and the 800 ps grade's binding paths are step inputs, budgeted from their port registers' own arrival. Global routing reads port-input setup about 21 ps low and hold within -6.7 to +11.1 ps of sign-off.
+     - serious
+     - No gain is expected. Global routing judges overflow and gross misses only, and the 800 ps level is judged after the ECO stage on extracted parasitics.
+     - Sign-off of ``sse_core_1g25`` on the 3.1 build, with its worst step input paths at SS and FF (runs record "Release 3.1")
+   * - M6
+     - ``runs/signoff.csv`` held release 1.3's figures for ``sse_core``, 5.5% less wire than the same outline routes with today's RTL, outside the record check's band.
+     - minor
+     - The first-outline levels are new layouts, recorded from their release builds.
+     - ``signoff run --record`` of each level on the release 3.1 build
+   * - M7
+     - With ``sse_core`` as the default, CI dropped the level self-tests, which ran only at the compact level.
+     - minor
+     - The level self-tests run at whatever level ``make test`` is given, with another outline's targets as the bad input, and the other levels' constraints get an early sign-off run on their synthesized netlists.
+     - ``.ci/run`` on a clean checkout
+   * - M8
+     - ``constraints/sse_core_*.sdc`` matched all three levels, since ``sse_core`` is a prefix of the other names.
+     - minor
+     - Each level names its files exactly: ``flow/LEVEL/``, ``constraints/LEVEL/``, ``designs/LEVEL.json``, ``build/LEVEL/`` and ``signoff/LEVEL.toml``. The Makefile has no glob over levels.
+     - The all-level build, in which each stage was redone only for the level whose inputs changed
+   * - M9
+     - The releases table could read as if release 3.1 followed on from the masks of releases 1.3 and 2.0.
+     - minor
+     - The releases row says that the first-outline grades are new layouts on every layer, with no metal-only path from those masks, and that release 1.3's base still rebuilds from its commit.
+     - README, releases row 3.1

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Two grades share the first outline (194.4 x 199.53 um), its pins and its cycle timing: release 1.3 runs ``clk`` at 889 ps (1.125 GHz) and release 2.0 at 800 ps (1.25 GHz). The compact derivative, release 3.0, runs release 2.0's RTL at 889 ps on a narrower outline of its own (159.3 x 199.53 um).
+This note is for the chip team that places ``sse_core`` four times on the simulator die. The ports and registers are specified in the interface document (Interface of sse_core), and the floorplan and clocking in the specification. Two grades share the first outline (194.4 x 199.53 um), its pins and its cycle timing, one with ``clk`` at 889 ps (1.125 GHz, the specification's) and one at 800 ps (1.25 GHz). The compact derivative runs the same RTL at 889 ps on a narrower outline of its own (159.3 x 199.53 um). From release 3.1 all three are built from one commit, as the levels ``sse_core``, ``sse_core_1g25`` and ``sse_core_compact`` (section "Release 3.1 figures"). Releases 1.3, 2.0 and 3.0 remain described below.
 
 Views
 -----
@@ -386,6 +386,161 @@ Reset
 -----
 
 Both resets may be driven asynchronously, because each is synchronized in its own domain, but each clock must run while its reset is low. ``rst_n`` must stay low for at least 8 ``pclk`` cycles (80 ns) and 64 ``clk`` cycles, and ``presetn`` for at least 4 ``pclk`` cycles (40 ns). No order between them is required. After ``rst_n`` rises, APB transfers that start within 2 ``pclk`` edges end with ``pslverr``, and those that start 4 ``pclk`` cycles later or more are served. The interface document gives the full behaviour.
+
+Release 3.1 figures
+-------------------
+
+Release 3.1 builds the three grades from one commit as the sign-off levels ``sse_core`` (889 ps, first outline), ``sse_core_1g25`` (800 ps, first outline) and ``sse_core_compact``. The first-outline levels are new layouts: their netlists, SPEF and GDS differ from releases 1.3 and 2.0 on every layer, and their insertion delays and port arcs are their own, so a chip tree balanced for release 1.3 or 2.0 must be balanced again. Their pins are release 1.3's. The compact level's layout is release 3.0's byte for byte, so the section "Compact derivative (release 3.0)" gives its figures. Every figure here comes from the release build, a clean clone of 89b24c3 with an empty build folder, through ``make signoff`` (runs record "Release 3.1"). Timing that involves the SRAMs rests on their estimated views.
+
+The port timing below is sign-off's in the functional mode, the worst slack over each interface's ports, setup at SS and hold at FF. The shift mode reads the same hold.
+
+Port timing of ``sse_core`` at 889 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block, in and out
+     - Input setup, SS
+     - Input hold, FF
+     - Output setup, SS
+     - Output hold, FF
+   * - Step (``step_strobe``, ``step_gate``; ``step_state_*``)
+     - 578 ps, 578 ps
+     - +44.5 ps (``step_gate[5]``)
+     - +19.1 ps (``step_gate[15]``)
+     - +46.5 ps (``step_state_data[95]``)
+     - +38.4 ps (``step_state_data[11]``)
+   * - Source stream (``src_valid``, ``src_data``; ``src_ready``)
+     - 400 ps, 400 ps
+     - +89.3 ps (``src_valid``)
+     - +34.1 ps (``src_data[49]``)
+     - +308.1 ps (``src_ready``)
+     - +60.5 ps (``src_ready``)
+   * - APB on ``pclk`` (``psel`` to ``pwdata``; ``prdata``, ``pready``, ``pslverr``)
+     - 4.0 ns, 4.0 ns
+     - +5,510.6 ps
+     - +9.0 ps (``pwrite``)
+     - +5,735.7 ps
+     - +42.4 ps (``prdata[9]``)
+   * - Scan data in the functional mode
+     - 400 ps, 400 ps
+     - +53.9 ps (``scan_in[0]``)
+     - +27.9 ps (``scan_in[6]``)
+     - +268.0 ps (``scan_out[0]``)
+     - +50.8 ps (``scan_out[5]``)
+
+Port timing of ``sse_core_1g25`` at 800 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block, in and out
+     - Input setup, SS
+     - Input hold, FF
+     - Output setup, SS
+     - Output hold, FF
+   * - Step (``step_strobe``, ``step_gate``; ``step_state_*``)
+     - 578 ps, 578 ps
+     - +28.3 ps (``step_gate[3]``)
+     - +8.5 ps (``step_gate[10]``)
+     - +19.9 ps (``step_state_data[78]``)
+     - +50.3 ps (``step_state_data[21]``)
+   * - Source stream (``src_valid``, ``src_data``; ``src_ready``)
+     - 400 ps, 400 ps
+     - +32.5 ps (``src_data[49]``)
+     - +25.4 ps (``src_data[48]``)
+     - +216.0 ps (``src_ready``)
+     - +67.2 ps (``src_ready``)
+   * - APB on ``pclk`` (``psel`` to ``pwdata``; ``prdata``, ``pready``, ``pslverr``)
+     - 4.0 ns, 4.0 ns
+     - +5,463.7 ps
+     - +23.2 ps (``psel``)
+     - +5,789.4 ps
+     - +41.6 ps (``prdata[7]``)
+   * - Scan data in the functional mode
+     - 400 ps, 400 ps
+     - +33.6 ps (``scan_in[5]``)
+     - +22.6 ps (``scan_in[7]``)
+     - +174.8 ps (``scan_out[6]``)
+     - +40.9 ps (``scan_out[5]``)
+
+Clock arrivals at the registers and spare flops, as sign-off reads them, of ``sse_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - SS, mean (min to max)
+     - TT, mean (min to max)
+     - FF, mean (min to max)
+   * - ``clk``
+     - 889 ps
+     - 301.7 ps (257.1 to 369.9)
+     - 227.1 ps (192.7 to 281.8)
+     - 185.5 ps (157.4 to 232.8)
+   * - ``pclk``
+     - 10 ns
+     - 69.0 ps (66.7 to 70.9)
+     - 51.5 ps (49.2 to 53.2)
+     - 41.7 ps (39.3 to 43.4)
+
+and of ``sse_core_1g25``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - SS, mean (min to max)
+     - TT, mean (min to max)
+     - FF, mean (min to max)
+   * - ``clk``
+     - 800 ps
+     - 310.3 ps (267.7 to 365.9)
+     - 232.2 ps (201.6 to 276.6)
+     - 188.4 ps (163.6 to 226.0)
+   * - ``pclk``
+     - 10 ns
+     - 69.1 ps (66.8 to 72.3)
+     - 51.5 ps (49.4 to 54.5)
+     - 41.4 ps (39.1 to 44.6)
+
+The port registers on ``clk`` lie within 16.7 ps of the mean at SS in ``sse_core`` (the bar is 44.5 ps) and within 38.8 ps in ``sse_core_1g25`` (the bar is 40 ps). Late arrivals with the SDC's 5% derate, as ``scripts/clock_report.tcl`` reads them, have a mean of 325.0 ps at SS and 191.5 ps at FF in ``sse_core`` (306.5 ps at SS in release 1.3), and 335.1 and 194.7 ps in ``sse_core_1g25`` (334.2 and 202.2 ps in release 2.0).
+
+Hold inside the block is at least +6.4 ps at FF in ``sse_core`` and +7.0 ps in ``sse_core_1g25``, in both modes. The worst in ``sse_core`` is a scan connection from the step output register ``u_step_if.step_state_data[95]`` to ``u_state_store.broadcast_a[27]``, with no cell between them. The step inputs of ``sse_core_1g25`` keep +28.3 ps of setup at SS and +8.5 ps of hold at FF, against about 14 ps between the two in release 2.0.
+
+.. list-table:: Power on the sustained workload and static IR drop at 0.70 V
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - SRAMs (estimate)
+     - Clock network
+     - Leakage
+     - Hold buffers
+     - Drop on VDD
+     - Drop on VSS
+   * - ``sse_core``, 889 ps
+     - 45.28 mW
+     - 24.72 mW
+     - 4.11 mW
+     - 0.58 mW
+     - 524
+     - 0.76% (5.35 mV)
+     - 0.68% (4.77 mV)
+   * - ``sse_core_1g25``, 800 ps
+     - 48.86 mW
+     - 26.08 mW
+     - 4.54 mW
+     - 0.58 mW
+     - 448
+     - 1.16% (8.11 mV)
+     - 0.84% (5.87 mV)
+
+@@VIEWS
 
 Loading and running
 -------------------

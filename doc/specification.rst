@@ -1,7 +1,7 @@
 Kamnik-SSE solver core specification
 ====================================
 
-The solver core ``sse_core`` advances a switched linear network of up to 16 states and 8 sources by one TR-BDF2 step each time the chip's timing unit strobes it. The simulator chip carries four such cores, one for each simulated converter. This block is one of them, built as a flat ASAP7 macro that holds four ``fakeram7_2048x39`` SRAMs for the coefficients. It comes in three forms with the same function: release 1.3 at 1.125 GHz (889 ps) and release 2.0 at 1.25 GHz (800 ps) on a 194.4 x 199.53 um outline, and the compact derivative of release 3.0 at 889 ps on 159.3 x 199.53 um (section "Compact derivative (release 3.0)"). What the block shows at its ports and registers is given in the interface document (Interface of sse_core), which is the reference for verification.
+The solver core ``sse_core`` advances a switched linear network of up to 16 states and 8 sources by one TR-BDF2 step each time the chip's timing unit strobes it. The simulator chip carries four such cores, one for each simulated converter. This block is one of them, built as a flat ASAP7 macro that holds four ``fakeram7_2048x39`` SRAMs for the coefficients. It comes in three grades with the same function, all built from one flow (section "Grades"): the specification's own at 1.125 GHz (889 ps) and a 1.25 GHz grade (800 ps), both on a 194.4 x 199.53 um outline, and the compact derivative at 889 ps on 159.3 x 199.53 um (section "Compact derivative (release 3.0)"). What the block shows at its ports and registers is given in the interface document (Interface of sse_core), which is the reference for verification.
 
 Function
 --------
@@ -464,3 +464,64 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has the layers, widths and pitches of the first outline, and the block's supply pins stay on M9, 15 of them on each rail over the narrower die in place of 18. With 3 mW counted for each SRAM and the sustained workload's 45.2 mW in all, the static drop is 0.80% on ``VDD`` and 0.67% on ``VSS``, against the limit of 2% on each rail.
+
+Grades
+------
+
+From release 3.1 every grade is a sign-off level of the main line, built by one flow library and released together from one commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core clock at SS
+     - Outline
+     - Limits
+     - Replaces
+   * - ``sse_core``
+     - 889 ps
+     - 194.4 x 199.53 um, 53% placed
+     - the specification's (``signoff/sse_core.limits.toml``), die 38,780 to 38,790 um2
+     - release 1.3
+   * - ``sse_core_1g25``
+     - 800 ps
+     - 194.4 x 199.53 um
+     - ``signoff/sse_core_1g25.limits.toml``
+     - release 2.0
+   * - ``sse_core_compact``
+     - 889 ps
+     - 159.3 x 199.53 um, 65% placed
+     - ``signoff/sse_core_compact.limits.toml``, die at most 31,800 um2
+     - release 3.0
+
+All three have the same RTL, testbench, ports, register map, modes, port budgets (578 ps, 400 ps and 4.0 ns outside the block) and cycle timing, and the saturation flag is part of the RTL in each. They share the libraries, scan plan, routing layers, repair margins and flow scripts. The two first-outline levels also share the floorplan (outline, macro places, channels, pins, power grid), the 49 spare groups and the scan chains, in files that both read. They differ only in the period and constraints, and in the targets that follow from the period (the stage balance bar is 10% of it). The compact level keeps its own outline, channels and 48 spare groups (section "Compact derivative (release 3.0)").
+
+Because the flow's later fixes now reach the first outline (no mirroring pass, far registers of a long clock leaf sharing a buffer, the clock gates' delay chains trimmed to the mean), the first-outline levels of release 3.1 are new layouts on every layer. Their masks do not follow from those of releases 1.3 and 2.0 by a metal-only change. The compact level's layout is release 3.0's.
+
+.. list-table:: Grades in release 3.1 (runs record "Release 3.1")
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Power
+     - Cell area
+     - Mean ``clk`` insertion at SS
+   * - ``sse_core``
+     - +30.8 ps
+     - +6.4 ps
+     - 45.28 mW
+     - 6,725.1 um2
+     - 325.0 ps
+   * - ``sse_core_1g25``
+     - +19.9 ps
+     - +7.0 ps
+     - 48.86 mW
+     - 6,748.5 um2
+     - 335.1 ps
+   * - ``sse_core_compact``
+     - +22.3 ps
+     - +7.0 ps
+     - 45.21 mW
+     - 6,710.7 um2
+     - 305.2 ps

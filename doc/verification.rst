@@ -103,7 +103,41 @@ The better test for it is in the MAC lane unit bench (``tests/unit/sse_mac_lane_
 
 The case format carries no reads or expected errors, so the testbench checks the refusals, the staging rule and the reset outcomes itself, from the interface document. Verilator runs in two states, so the bench's checks for X are not seen to fail there. The four-state reset check (``scripts/four_state.sh``, Icarus) covers the outputs after reset instead. With ``+verilator+rand+reset+2`` an assertion of the sequencer fires at time 0, before reset has acted. ``signoff`` does not use that option.
 
-The project's own checks, each run by ``make test`` or ``make signoff``, judge the sign-off level that they are given (``LEVEL``, by default the compact derivative). Each reads that level's setup, constraints and period, and its targets from ``targets.tcl`` in the level's flow folder. A row in ``signoff/pending`` that excuses an own check names its level (``sse_core_1g25/stage_balance_placed``), and the checks' logs go to ``build/own/LEVEL/``. ``tests/levels/floorplan_targets.sh`` runs the floorplan check on the derivative's placed block with the first outline's targets, where it must fail, and with its own, where it must pass, and ``tests/levels/spare_group.sh`` runs the spare check on a copy without one group, which must fail. Both run in ``make test``.
+The project's own checks, each run by ``make test`` or ``make signoff``, judge the sign-off level that they are given (``LEVEL``). ``make signoff`` runs them on every level, and ``make test`` on the default level, ``sse_core``. Each reads the level's setup, constraints and period, and its targets from ``targets.tcl`` in the level's flow folder. The two first-outline levels share their targets (``flow/first_outline/targets.tcl``), so only the period moves their stage balance bar. A row in ``signoff/pending`` that excuses an own check names its level (``sse_core_1g25/stage_balance_placed``), and the checks' logs go to ``build/own/LEVEL/``.
+
+.. list-table:: Own checks by level
+   :header-rows: 1
+
+   * - Check
+     - ``sse_core``
+     - ``sse_core_1g25``
+     - ``sse_core_compact``
+   * - Utilization, placed and routed (``scripts/check_floorplan.tcl``)
+     - 53% and 54%, within 3 points
+     - 53% and 54%, within 3 points
+     - 65% and 66%, within 2 points
+   * - Outline
+     - die 194.4 x 199.53 um
+     - die 194.4 x 199.53 um
+     - die 159.3 x 199.53 um
+   * - MAC stage spread (``scripts/stage_balance.tcl``)
+     - 88.9 ps
+     - 80.0 ps
+     - 88.9 ps
+   * - Spare groups (``scripts/spare_cells.tcl``)
+     - 49, 1 to 2% of the cell area, 20 um reach
+     - 49, 1 to 2% of the cell area, 20 um reach
+     - 48, 1 to 2% of the cell area, 20 um reach
+   * - Hold buffers (``scripts/hold_buffers.tcl``)
+     - at most 800
+     - at most 800
+     - at most 800
+   * - SLVT share, register fanout, scan
+     - 32%, 24 loads, 8 chains
+     - 32%, 24 loads, 8 chains
+     - 32%, 24 loads, 8 chains
+
+The level self-tests run in ``make test`` at whatever level it is given. ``tests/levels/floorplan_targets.sh`` runs the floorplan check on the level's placed block with another outline's targets (the compact outline's for the first-outline levels, the first outline's for the compact level), where it must fail on utilization and outline, on a copy with a shadow flop moved into a halo, where it must fail, and with the level's own targets, where it must pass. ``tests/levels/spare_group.sh`` runs the spare check on a copy without one group, which must fail and count one group less. Both share their helpers in ``tests/levels/common.sh``. ``make test`` also runs sign-off's early checks on the other two levels' synthesized netlists, so that every level's constraints are held to its limits.
 
 .. list-table:: Targets by level
    :header-rows: 1

@@ -8,7 +8,7 @@ Placement and global routing
 
 Synthesis at 889 ps gave 48,234 cells (48,564 at 800 ps for release 2.0). Placement filled the core to 65.9% (6,754 um2 of cells, taps and spares beside the macros), with setup at +10.8 ps on placement parasitics and ideal clocks. The layout picture of the placed block showed full lane and centre channels, the west channel nearly empty (109 um2 in 828 um2 of rows) and the north channel filled around the APB pins. The worst path ran from a step register at the west pins to the topology table in the north channel. The channel table of the specification comes from this placement.
 
-The tree stage read +15.4 ps of setup at SS, and global routing left no overflow (no congestion report was written), +10.3 ps of setup at SS and +12.0 ps of hold at FF on its estimate, with 435 hold buffers (103 on the step inputs). That met the rule for starting detailed routing, which ended without violations. The trial was run with ``STOP_AFTER_GROUTE=1``, whose path class report then stopped with a Tcl error ("domain error: argument not in valid range" in ``report_path_classes``) after the database had been written. ``scripts/path_classes.tcl`` on that database, routed globally again (``GROUTE=1``), ran clean, and on the release build's too, so the cause was not found.
+The tree stage read +15.4 ps of setup at SS, and global routing left no overflow (no congestion report was written), +10.3 ps of setup at SS and +12.0 ps of hold at FF on its estimate, with 435 hold buffers (103 on the step inputs). That met the rule for starting detailed routing, which ended without violations. The trial was run with ``STOP_AFTER_GROUTE=1``, whose path class report then stopped with a Tcl error ("domain error: argument not in valid range" in ``report_path_classes``) after the database had been written. ``scripts/path_classes.tcl`` on that database, routed globally again (``GROUTE=1``), ran clean, and on the release build's too. The cause was found for release 3.1 (runs record "Release 3.1", section "Path class report").
 
 Sign-off of the first run
 -------------------------

@@ -14,7 +14,7 @@ sse_core,power_mw,45.2122
 sse_core,setup_slack_ns,0.024179
 sse_core,synth_cells,48274
 sse_core,timed_endpoints,29236
-sse_core,wire_length_um,286680
+sse_core,wire_length_um,302879
 sse_core_1g25,bench_step_cycles,141
 sse_core_1g25,bench_workload_end_ns,193418
 sse_core_1g25,bench_workload_start_ns,186174
@@ -23,11 +23,11 @@ sse_core_1g25,core_area_um2,37732.3
 sse_core_1g25,die_area_um2,38788.6
 sse_core_1g25,excepted_endpoints,344
 sse_core_1g25,exceptions,14
-sse_core_1g25,hold_slack_ns,0.006839
+sse_core_1g25,hold_slack_ns,0.007025
 sse_core_1g25,max_delays_ns,0.8
 sse_core_1g25,period_ns,0.8
 sse_core_1g25,power_mw,48.9245
-sse_core_1g25,setup_slack_ns,0.003282
+sse_core_1g25,setup_slack_ns,0.019919
 sse_core_1g25,synth_cells,48564
 sse_core_1g25,timed_endpoints,29254
 sse_core_1g25,wire_length_um,302455
