@@ -97,7 +97,67 @@ The extra wire comes from longer nets, not from detours: the ratio of routed wir
 
 Not checked: the netlist is flat, so the script gives each unnamed cell the unit of the nearest named cell through the logic, and unit totals move by several thousand um between builds of the same RTL. Only the source buffer's, the round stages' and the lanes' changes are read as causes.
 
-@@SKEW
+Clock gates' subtrees to the mean
+---------------------------------
+
+On the compact level the skew over every clock pin is about 115 ps at SS, and the gated subtrees' mean arrivals differ by about 50 ps. The trial brings every gate's subtree to the tree's mean: ``flow/lib/clock_balance.tcl``, with ``clock_balance_gates_to_mean`` set, puts delay buffers of the port chain's own master (``BUFx12f``) ahead of each gate whose subtree is early by more than half a buffer, each beside the gate's clock pin. The buffers raise the mean that they are measured against, so the counts are settled against the mean that they will give. Late subtrees are only reported, because the two latest (``g_lane[2].u_lane_a`` and the stage gate) each sit behind one of the tree stage's far-register buffers, whose removal would bring back the slew they were added for, and resizing a gate gains little where it drives one buffer. The setting is off in every level.
+
+It was run on the compact level's placed database of release 3.0, which equals 3.1's. At the tree stage, on the stage's own estimate (ps at SS; offset of each subtree's mean from the mean of all clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subtree (registers)
+     - Before
+     - Buffers
+     - After
+   * - ``g_lane[1].u_lane_a`` (471)
+     - -26.1
+     - 1
+     - -14.0
+   * - ``g_lane[3].u_lane_a`` (473)
+     - -21.6
+     - 1
+     - -9.2
+   * - ``u_topo_lookup`` table (880)
+     - -12.5
+     - 1
+     - +0.4
+   * - ``g_lane[0].u_lane_b`` (473)
+     - -9.9
+     - 1
+     - +3.5
+   * - ``g_lane[2].u_lane_a`` (473)
+     - +24.9
+     - 0
+     - +19.0
+   * - ungated tree (1,109)
+     - -1.7
+     - none
+     - -7.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the tree stage
+     - Release 3.0
+     - Trial
+   * - Mean insertion at SS and FF
+     - 312.4 and 186.4 ps
+     - 318.6 and 190.1 ps
+   * - Register arrivals at SS, max - min and standard deviation
+     - 103.2 and 14.6 ps
+     - 103.5 and 9.6 ps
+   * - Setup at SS
+     - +10.6 ps
+     - +10.6 ps
+   * - FF hold endpoints under the 12 ps repair margin, before repair
+     - 358
+     - 467
+
+The subtree means close from 286 to 337 ps to 305 to 338 ps, and their standard deviation falls by a third, but the spread over all clock pins does not move, because its ends are single registers (``u_regs.sram_write_data[7]`` at 269.7 ps, and the late tails of ``g_lane[2].u_lane_a`` and the stage gate at 365 to 373 ps), not subtree means. The added buffers lift the mean by 6.2 ps and leave the ungated registers, the port registers among them, 7.8 ps early. Port budgets count from the register nearest the mean, so 109 more endpoints fall under the hold margin, 132 paths of them from ``src_data`` into the source buffer.
+
+@@TRIAL_ROUTED
 
 Results by level
 ----------------
