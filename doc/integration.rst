@@ -540,7 +540,7 @@ Hold inside the block is at least +6.4 ps at FF in ``sse_core`` and +7.0 ps in `
      - 1.16% (8.11 mV)
      - 0.84% (5.87 mV)
 
-@@VIEWS
+Each level's views were written by ``make views LEVEL=L`` on the release build and read back by ``make view-checks LEVEL=L`` (runs record "Release 3.1"). For ``sse_core`` and ``sse_core_1g25`` the LEF and GDS match the final database without a mismatch, the abstract LEF's 290 pins equal release 1.3's table ("290 pins compared, 0 differences"), the netlist and SPEF timed again give sign-off's worst slacks in all eight mode and corner rows with gaps of 0.00 ps, and the Liberty models' 48 port arcs lie within 0.7 ps (``sse_core``) and 0.9 ps (``sse_core_1g25``) of the flat timing. The compact level's views, written again from its layout, which is release 3.0's, passed the same checks, with its north pins compared by order, layer and shape, and its Liberty arcs within 0.7 ps. Its ``make views`` stopped at the last step, copying the sign-off reports into ``views/reports``, because the sign-off run of that level was being written again at the time. The copy was made by ``scripts/views/copy_reports.sh`` once that run had ended, and ``make view-checks`` then passed.
 
 Loading and running
 -------------------

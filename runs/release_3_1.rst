@@ -33,7 +33,29 @@ Builds
 
 ``make base BASE_COMMIT=C [LEVEL=L]`` runs ``scripts/base.sh``, which extracts the commit into ``build/base-C-L/source/`` and builds ``build/base-C-L/L/10_final.odb``, ``.def``, ``.v`` and ``.gds`` with the commit's own flow, writing their hashes beside them. It clears the same variables for the inner make and passes ``LEVEL`` only to a commit whose Makefile lists that level. Without ``LEVEL`` a commit with levels builds its own default, and one from before levels builds its only design, so that ``make base BASE_COMMIT=6d6c8ff`` and ``BASE_COMMIT=b0973f2`` still build releases 3.0 and 1.2.
 
-@@BUILD
+The release build was a clean clone of commit 89b24c3 with an empty build folder, where ``make signoff`` ran for 123 minutes. Its lines, with the time and the largest process of each part::
+
+    flow sse_core: started 02:00:10          flow sse_core_1g25: started 02:00:10
+    flow sse_core_compact: started 02:44:35  (when the first flow ended)
+    sse_core flow: elapsed 2666.42 s, largest process 22627620 kB
+    sse_core_1g25 flow: elapsed 2665.01 s, largest process 22728636 kB
+    sse_core_compact flow: elapsed 3119.77 s, largest process 20078248 kB
+    sse_core signoff: elapsed 1537.64 s;  sse_core_1g25 signoff: elapsed 1727.12 s;  sse_core_compact signoff: elapsed 1441.45 s
+    levels: sse_core sse_core_1g25 sse_core_compact; 123 min; memory in use at most 46.6 GB (0.8 GB at the start)
+    make signoff: FAIL sse_core_1g25(sign-off) sse_core(sign-off)
+
+Each level's flow log names its own setup, design file, build folder and configuration (``level sse_core_1g25: setup flow/sse_core_1g25/setup.tcl, design designs/sse_core_1g25.json, build build/sse_core_1g25, sign-off signoff/sse_core_1g25.toml into build/signoff/sse_core_1g25``), and the three levels' figures differ as they should (section "Results by level"). A detailed route took up to 22.7 GB. The peak of 46.6 GB in use on the machine is not the target's own: a routed trial of the clock gates (section "Clock gates' subtrees to the mean") ran beside the two flows' routing and a sign-off run, and the kernel ended that trial for lack of memory, the largest process at that moment. The target's own flows and sign-off runs were not touched. Two routes at once (about 44 GB) leave no room for a sign-off run, which takes about 10 GB in its largest process and 15 GB in all.
+
+Rebuilt from the commit
+-----------------------
+
+``make base BASE_COMMIT=89b24c3 LEVEL=L`` rebuilt each level in ``build/base-89b24c3-L/`` from the workspace, in another folder, another parent process and its own environment. The hashes of ``10_final.def``, ``10_final.odb`` and ``10_final.v``::
+
+    sse_core          b751c706...  8401a6f9...  b287f59f...   release build: the same
+    sse_core_1g25     9bf05a6f...  f86625fe...  f9ab7656...   release build: the same
+    @@BASE_COMPACT
+
+The base of ``sse_core_1g25`` was stopped once at the start of its detailed routing, when two routes and a sign-off run left 2 GB free on the machine. Its make was started again in the same source folder with the same variables, and it redid only the routing stage and those after it (the stages repeat exactly from their saved databases). @@BASE_OLD
 
 Path class report
 -----------------
@@ -157,7 +179,52 @@ It was run on the compact level's placed database of release 3.0, which equals 3
 
 The subtree means close from 286 to 337 ps to 305 to 338 ps, and their standard deviation falls by a third, but the spread over all clock pins does not move, because its ends are single registers (``u_regs.sram_write_data[7]`` at 269.7 ps, and the late tails of ``g_lane[2].u_lane_a`` and the stage gate at 365 to 373 ps), not subtree means. The added buffers lift the mean by 6.2 ps and leave the ungated registers, the port registers among them, 7.8 ps early. Port budgets count from the register nearest the mean, so 109 more endpoints fall under the hold margin, 132 paths of them from ``src_data`` into the source buffer.
 
-@@TRIAL_ROUTED
+The routed trial ran the flow from that tree stage on through global and detailed routing, the ECO and the final stage (a clone of 89b24c3 with the setting added to ``flow/sse_core_compact/clock.tcl``), and was judged by sign-off's ``slack`` and ``power`` checks and the own hold buffer and clock reports. Its first attempt was ended by the kernel for lack of memory during detailed routing, and the second ran from the saved tree stage.
+
+.. list-table:: Routed, against release 3.0 (the compact level's layout)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Trial
+   * - Setup at SS (sign-off)
+     - +22.3 ps
+     - +20.1 ps
+   * - Hold at FF (sign-off)
+     - +7.0 ps
+     - +7.5 ps
+   * - Power, sustained workload
+     - 45.21 mW
+     - 45.24 mW
+   * - Hold buffers (``scripts/hold_buffers.tcl``)
+     - 409
+     - 399
+   * - ``clk`` mean at SS and FF (``scripts/clock_report.tcl``)
+     - 305.2 and 175.2 ps
+     - 311.4 and 178.8 ps
+   * - ``clk`` skew over every clock pin at SS and FF
+     - 114.9 and 62.0 ps
+     - 114.9 and 60.0 ps
+
+Global routing placed 399 hold buffers against 409, and the tree stage's excess of endpoints under the hold margin did not carry through to them. The skew over every clock pin did not move, for the reason above, and the mean rose by 6.2 ps at SS. The trial saved 10 hold buffers but cost 2.2 ps of setup at SS and 0.03 mW, so by its rule it was not kept, and ``clock_balance_gates_to_mean`` stays off on every level. The skew figure of about 115 ps is set by single early and late registers at the ends of the tree, and a trial aimed at those (the far-register buffers behind ``g_lane[2].u_lane_a`` and the stage gate, and the one early register of ``u_regs``) was not made.
+
+Release sign-off
+----------------
+
+The clone was then advanced to 4b80741, which holds the renewed rows and documents and changes no input of the flow, and ``make signoff`` ran again. Every level's flow log shows no stage redone (no "inputs changed" line and no openroad run), and each level was signed off in turn::
+
+    SIGNOFF PASS sse_core_1g25: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sse_core: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sse_core_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    levels: sse_core sse_core_1g25 sse_core_compact; 66 min; memory in use at most 44.6 GB (40.9 GB at the start)
+    make signoff: PASS sse_core sse_core_1g25 sse_core_compact
+
+Every own check passed on every level. ``signoff lock`` passes in the workspace ("LOCK PASS", no locked file missing or changed).
+
+Views
+-----
+
+``make views LEVEL=L`` and ``make -k view-checks LEVEL=L`` ran on the release clone for each level. For each, the LEF and GDS had no mismatch against the final database, the SPEF and SDC timed again gave sign-off's worst slacks in all eight mode and corner rows with gaps of 0.00 ps, and the Liberty models' 48 port arcs lay within 0.7 ps (``sse_core`` and ``sse_core_compact``) and 0.9 ps (``sse_core_1g25``) of the flat timing. The abstract LEF's pins, against the table of release 1.3's LEF, gave "290 pins compared, 0 differences" on every level, with the compact level's north pins compared by order, layer and shape. The views of the first-outline levels were written while the first sign-off runs were still in their folders, so their report copies are those of the first run, whose checks other than ``record`` equal the second's. The compact level's ``make views`` stopped at its last step, the copy of the sign-off reports, because that level's second sign-off run was being written at the time, and the copy was made by ``scripts/views/copy_reports.sh`` after the run.
 
 Results by level
 ----------------
@@ -168,7 +235,7 @@ The clean build's sign-off ended, for each level (``build/signoff-levels/LEVEL.s
                       fail wire_length_um: 3.0288e+05, recorded as 2.8668e+05 (within 5.73e+03)
     sse_core_1g25     SIGNOFF FAIL: 27 passed; failed: record
                       fail setup_slack_ns: 0.019919, recorded as 0.003282 (within 0.016)
-    @@COMPACT_FIRST
+    sse_core_compact  SIGNOFF PASS sse_core_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Every other check passed on every level, and every own check passed. The two misses are the ones that finding M6 foresaw: ``runs/signoff.csv`` held release 1.3's and release 2.0's figures for the first-outline levels, and the new layouts route 5.6% more wire than release 1.3 and keep 16.6 ps more setup than release 2.0. ``signoff run --record --only routing`` (``sse_core``) and ``--record --only slack`` (``sse_core_1g25``) on the release build renewed those rows, and the clone advanced to the commit that holds them signed off again (section "Release sign-off").
 

@@ -326,3 +326,43 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - 0 router, pass
      - 6,711
      - Release 3.0
+   * - Release 3.1, clean clone, ``sse_core`` (889 ps, first outline)
+     - 89b24c3, signed off again as 4b80741
+     - sign-off, PASS (first run: record failed on release 1.3's rows)
+     - +30.8
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router, pass
+     - 6,725
+     - Release 3.1
+   * - Release 3.1, clean clone, ``sse_core_1g25`` (800 ps, first outline)
+     - 89b24c3, signed off again as 4b80741
+     - sign-off, PASS (first run: record failed on release 2.0's rows)
+     - +19.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router, pass
+     - 6,749
+     - Release 3.1
+   * - Release 3.1, clean clone, ``sse_core_compact``
+     - 89b24c3, signed off again as 4b80741
+     - sign-off, PASS; layout equal to release 3.0's
+     - +22.3
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router, pass
+     - 6,711
+     - Release 3.1
+   * - Gates' subtrees to the mean, compact level (trial)
+     - 89b24c3 with ``clock_balance_gates_to_mean``
+     - final, judged by sign-off slack and power; not kept
+     - +20.1
+     - 
+     - +7.5 (FF)
+     - 
+     - 
+     - 
+     - Release 3.1

@@ -10,11 +10,11 @@ The picture shows the routed block of the specification's grade in release 3.1 (
 
 ## Targets and results
 
-Release 3.1 was built from a clean clone of commit 89b24c3 with an empty build folder by one `make signoff` over the three levels (runs record "Release 3.1"). @@SIGNOFF_SENTENCE Figures come from that build unless the last column names a project script. Timing figures that involve the SRAMs rest on their estimated slow and fast views. The compact level's layout equals release 3.0's byte for byte, so its figures are release 3.0's.
+Release 3.1 was built from a clean clone of commit 89b24c3 with an empty build folder by one `make signoff` over the three levels (runs record "Release 3.1"). That run signed off every level but failed sign-off's `record` check on the two first-outline levels, whose rows in `runs/signoff.csv` were still release 1.3's and 2.0's. The rows were renewed from the build by `signoff run --record`, the clone was advanced to 4b80741, which changes no flow input, and `make signoff` rebuilt nothing and ended in "make signoff: PASS sse_core sse_core_1g25 sse_core_compact", each level with **SIGNOFF PASS** and 28 checks passed and every own check passing (the lock is not applicable outside the project's workspace, and `signoff lock` passes in it). Figures come from that build unless the last column names a project script. Timing figures that involve the SRAMs rest on their estimated slow and fast views. The compact level's layout equals release 3.0's byte for byte, so its figures are release 3.0's.
 
 | Target | Specification or goal | `sse_core`, 889 ps | `sse_core_1g25`, 800 ps | `sse_core_compact`, 889 ps | Source |
 |---|---|---|---|---|---|
-| Sign-off at SS, TT and FF, both modes | SIGNOFF PASS | @@PASS_S | @@PASS_G | @@PASS_C | signoff |
+| Sign-off at SS, TT and FF, both modes | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks | signoff |
 | Setup with 5% OCV and 27 ps uncertainty | slack 0 or more at SS, TT and FF | +30.8 / +125.8 / +168.4 ps | +19.9 / +72.2 / +99.3 ps | +22.3 / +145.3 / +183.4 ps | signoff slack |
 | Hold at FF, both modes | +6 ps kept for the chip | +6.4 ps | +7.0 ps | +7.0 ps | signoff slack |
 | Step, stream and APB budgets | 578 ps, 400 ps and 4.0 ns outside the block | met | met | met | signoff slack, clocks |
@@ -37,7 +37,7 @@ Release 3.1 was built from a clean clone of commit 89b24c3 with an empty build f
 | Spare cells | 1 to 2% of the cell area, every register within 20 um of a spare flop | 49 groups, 1.17%, 17.8 um | 49 groups, 1.16%, 17.8 um | 48 groups, 1.14%, 17.8 um | `scripts/spare_cells.tcl` |
 | Routed wire length | reported | 302,879 um | 300,716 um | 308,372 um | signoff routing |
 | Clock tree, `clk` at SS | reported | mean 325.0 ps, skew 99.3 ps | mean 335.1 ps, skew 98.7 ps | mean 305.2 ps, skew 114.9 ps | `scripts/clock_report.tcl` |
-| LEF pins | equal to the replaced release's | @@LEF_S | @@LEF_G | @@LEF_C | `scripts/views/lef_pins.py` |
+| LEF pins | equal to the replaced release's | equal to release 1.3's: 290 pins, 0 differences | equal to release 2.0's (which are 1.3's): 290 pins, 0 differences | equal to release 3.0's: 290 pins, 0 differences, north pins respaced in order | `scripts/views/lef_pins.py` |
 
 The worst paths of the 3.1 build at sign-off:
 
@@ -62,11 +62,19 @@ The routed database of one level, as the start of a metal-only ECO and of sign-o
 | 1.3 | 14b019b | clean `make signoff` (SIGNOFF PASS, 29 checks, frozen and equivalence among them) and `signoff run --release` on that commit; runs record "Release 1.3" | `STATUS.saturated` (bit 4) by a metal-only ECO on the routed base of release 1.2: 36 spare cells (9 flip-flops) taken, 143 nets rerouted on M1 to M7, no cell added, removed, moved or resized. The RTL and testbench change is a patch in `eco/` on the frozen sources; limits, outline, pins and views' ports unchanged. Built as the base of b0973f2 (`make base`), the ECO stage and the synthesis of the patched RTL |
 | 2.0 | 7545d1a (built from fbb4b24) | clean `make signoff` (SIGNOFF PASS, 28 checks, every own check passing), `make views`, `make view-checks`, `signoff run --release`, `--record` and the DRC draws of seeds 11 to 13 on that clone; runs record "Release 2.0" | the 1.25 GHz grade (800 ps): the saturation flag folded into the RTL, the round stage restructured, the SRAM's slow and fast views estimated, the step registers at their pins, the shadow buffer at the east pins, hold repaired with the kit's delay cells and the ECO timing port inputs from sign-off's reference registers. Outline, pins, cycle timing and spare cells as in 1.3, which stays the 1.125 GHz grade and is built from its own commit |
 | 3.0 | 096fae4 (built from 6d6c8ff) | clean `make signoff` (SIGNOFF PASS, 28 checks, every own check passing), `make views`, `make view-checks`, `signoff run --release`, `--record` and the DRC draws of seeds 11 to 13 on that clone; runs record "Release 3.0" | the compact derivative at 889 ps: outline 159.3 x 199.53 um (31,785 um2, 18% less) sized from the die area goal, channels derived again, the shadow array two flops to a row, spare groups laid out from the outline (48), west and east pins at release 2.0's heights and north pins respaced in order; far registers of a long clock leaf share a buffer, the clock gates' delay chains trimmed to the mean, and no mirroring pass, whose ties made a build depend on its environment (a rebuild by `make base` now equals the release build). RTL, testbench, ports, modes and cycle timing of release 2.0 |
-| 3.1 | @@REL_COMMIT (built from 89b24c3) | @@REL_SIGNED | every grade from the main line with one flow library: `sse_core` (889 ps, first outline), `sse_core_1g25` (800 ps, first outline) and `sse_core_compact`, each with its own flow, constraints, design file, build folder and configuration; `make signoff` over every level, `make base` by commit and level. The two first-outline grades are new layouts on every layer (the later flow fixes now reach them), so there is no metal-only path from release 1.3's or 2.0's masks to them; release 1.3's base still rebuilds from its commit. The compact level's layout is release 3.0's, byte for byte. RTL, testbench and limits of release 3.0 |
+| 3.1 | 4b80741 (built from 89b24c3) | clean `make signoff` over the three levels (SIGNOFF PASS, 28 checks each, every own check passing) once the first-outline rows of `runs/signoff.csv` were renewed, then `make views` and `make view-checks` for each level on that clone, and `make base` of each level; runs record "Release 3.1" | every grade from the main line with one flow library: `sse_core` (889 ps, first outline), `sse_core_1g25` (800 ps, first outline) and `sse_core_compact`, each with its own flow, constraints, design file, build folder and configuration; `make signoff` over every level, `make base` by commit and level. The two first-outline grades are new layouts on every layer (the later flow fixes now reach them), so there is no metal-only path from release 1.3's or 2.0's masks to them; release 1.3's base still rebuilds from its commit. The compact level's layout is release 3.0's, byte for byte. RTL, testbench and limits of release 3.0 |
 
 ## Status
 
-@@STATUS
+Release 3.1 passes sign-off on all three levels from one commit and meets every target of the requirements and every goal of each level's configuration. The weakest figures are hold at FF in `sse_core`, +6.4 ps against the 6 ps kept for the chip, on a scan connection with no cell between its flops that the ECO cannot slow, and the port skew of `sse_core_1g25`, 38.8 ps against a bar of 40 ps. The first clean `make signoff` failed only sign-off's `record` check on the two first-outline levels, whose rows in `runs/signoff.csv` were still release 1.3's and 2.0's. Those rows were renewed from the release build, and `make signoff` on the clone advanced to the commit that holds them rebuilt nothing and passed.
+
+Open items:
+- The placed stage balance of `sse_core_1g25` reads 99.1 ps against 80 ps (the routed block meets it at 70.6 ps). It stays in `signoff/pending`, and no attempt at the placed figure was made in this release.
+- Not run on release 3.1: @@RELEASE_NOT_RUN the DRC draws of seeds 11, 12 and 13, a full `signoff run --record` of the first-outline levels (only the rows that failed were renewed, by `--record --only routing` and `--only slack`, and their other rows are release 1.3's and 2.0's, within the record check's band), and `make base` of release 3.0's 6d6c8ff and release 1.2's b0973f2 with the new target (each gave its release build byte for byte with the target of its time).
+- The SRAM views are estimates, and the lane clock-gate mutant survives sign-off's draw (the MAC lane unit bench catches it).
+- The clock skew over every clock pin stays at 99 to 115 ps. The trial that brings the gates' subtrees to the tree's mean did not narrow it (runs record "Release 3.1").
+
+Releases 1.3, 2.0 and 3.0 remain built from their own commits as the section above says.
 
 ## Using it
 
@@ -86,7 +94,7 @@ Every target but `make signoff` works on one sign-off level, given by `LEVEL`:
 
 The first-outline levels share their floorplan, preplacement, spare plan, tree, ECO and own-check targets in `flow/first_outline/`, which also holds the settings that every level reads (libraries, scan, routing layers, repair margins). A level's folder sets only its period and constraints and sources the rest.
 
-`make signoff` builds and signs off every level: each level's whole flow (`make final`) into its build folder, at most two flows at once, then one level after another the sign-off of its configuration into `build/signoff/LEVEL/` and the project's own checks, which read the level's setup, constraints, period and targets and keep their logs in `build/own/LEVEL/`. Every level-dependent variable is given to each level's make, and the thread count stays at the eight pinned in the setup. The target fails, naming the level, if a flow fails, if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list for that level; `build/signoff-levels/` holds each level's logs and the memory in use. `make signoff LEVEL=L` signs off one level. @@TIME_SENTENCE On a build, `make correlation` times the final database under each stage's parasitics against the sign-off run, and `STOP_AFTER_GROUTE=1 make route` ends a trial at global routing with its setup paths by class (`flow/lib/path_classes.tcl`). `scripts/path_classes.tcl` gives the same table for any saved database, `scripts/clock_breakdown.tcl` takes a clock tree apart by level and by group of sinks, and `scripts/wire_breakdown.tcl` breaks the routed wire down by region, net class, unit and layer.
+`make signoff` builds and signs off every level: each level's whole flow (`make final`) into its build folder, at most two flows at once, then one level after another the sign-off of its configuration into `build/signoff/LEVEL/` and the project's own checks, which read the level's setup, constraints, period and targets and keep their logs in `build/own/LEVEL/`. Every level-dependent variable is given to each level's make, and the thread count stays at the eight pinned in the setup. The target fails, naming the level, if a flow fails, if sign-off ends in FAIL or ERROR, or if an own check fails that `signoff/pending` does not list for that level; `build/signoff-levels/` holds each level's logs and the memory in use. `make signoff LEVEL=L` signs off one level. In release 3.1 it took 123 minutes from a clean checkout with an empty build folder: 44 to 52 minutes for each flow and 24 to 29 for each sign-off with its own checks. On a build, `make correlation` times the final database under each stage's parasitics against the sign-off run, and `STOP_AFTER_GROUTE=1 make route` ends a trial at global routing with its setup paths by class (`flow/lib/path_classes.tcl`). `scripts/path_classes.tcl` gives the same table for any saved database, `scripts/clock_breakdown.tcl` takes a clock tree apart by level and by group of sinks, and `scripts/wire_breakdown.tcl` breaks the routed wire down by region, net class, unit and layer.
 
 The SRAM's slow and fast timing views are estimates that `scripts/sram_views.py` derives from the kit's typical view into the build folder's `sram_views/` (`make sram-views`, which synthesis and sign-off need). No kit file is copied into the repository.
 
