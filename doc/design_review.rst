@@ -141,7 +141,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - ``make base`` of a level collided and broke older releases. Every level of a commit landed in ``build/base-C/sse_core/``, an exported ``LEVEL=sse_core`` stopped release 3.0's commit at its own level check, and an exported design file path broke commits without it.
      - serious
      - ``scripts/base.sh`` builds into ``build/base-COMMIT-LEVEL``, clears the parent's make flags, level variables and thread override for the inner make, and passes ``LEVEL`` only to a commit whose Makefile lists that level. Without ``LEVEL`` a commit builds its own default.
-     - ``make base`` of each 3.1 level against its release build, and of 6d6c8ff and b0973f2 against theirs (runs record "Release 3.1")
+     - ``make base`` of each 3.1 level, equal to its release build byte for byte (runs record "Release 3.1"). ``make base`` of 6d6c8ff and b0973f2 with the new target was not run
    * - M3
      - A release at four threads and a ``make base`` at eight give different layouts, since the flow repeats only at its pinned count.
      - serious
@@ -171,7 +171,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - ``constraints/sse_core_*.sdc`` matched all three levels, since ``sse_core`` is a prefix of the other names.
      - minor
      - Each level names its files exactly: ``flow/LEVEL/``, ``constraints/LEVEL/``, ``designs/LEVEL.json``, ``build/LEVEL/`` and ``signoff/LEVEL.toml``. The Makefile has no glob over levels.
-     - The all-level build, in which each stage was redone only for the level whose inputs changed
+     - The second all-level ``make signoff`` of release 3.1, which found every level's stages up to date and redid none; a change to one level's file alone was not tried
    * - M9
      - The releases table could read as if release 3.1 followed on from the masks of releases 1.3 and 2.0.
      - minor

@@ -46,6 +46,8 @@ The release build was a clean clone of commit 89b24c3 with an empty build folder
 
 Each level's flow log names its own setup, design file, build folder and configuration (``level sse_core_1g25: setup flow/sse_core_1g25/setup.tcl, design designs/sse_core_1g25.json, build build/sse_core_1g25, sign-off signoff/sse_core_1g25.toml into build/signoff/sse_core_1g25``), and the three levels' figures differ as they should (section "Results by level"). A detailed route took up to 22.7 GB. The peak of 46.6 GB in use on the machine is not the target's own: a routed trial of the clock gates (section "Clock gates' subtrees to the mean") ran beside the two flows' routing and a sign-off run, and the kernel ended that trial for lack of memory, the largest process at that moment. The target's own flows and sign-off runs were not touched. Two routes at once (about 44 GB) leave no room for a sign-off run, which takes about 10 GB in its largest process and 15 GB in all.
 
+Before the release build, a first pair of runs of the two first-outline levels in the workspace was lost after 50 minutes: ``flow/lib/route.tcl`` was edited while their routing stage ran, OpenROAD read the edited file on from its old place when detailed routing ended, and both stages stopped ("can't read \"handle\": no such variable"), so make deleted their routed databases. The global-route figures that they had reached equalled the release build's (``sse_core``: +12.6 ps of setup at SS and +12.1 ps of hold at FF). The release was then built from a clean clone, which no edit can reach.
+
 Rebuilt from the commit
 -----------------------
 
@@ -53,9 +55,9 @@ Rebuilt from the commit
 
     sse_core          b751c706...  8401a6f9...  b287f59f...   release build: the same
     sse_core_1g25     9bf05a6f...  f86625fe...  f9ab7656...   release build: the same
-    @@BASE_COMPACT
+    sse_core_compact  78ce029d...  4486ec2d...  cb98c006...   release build: the same, and release 3.0's DEF and netlist
 
-The base of ``sse_core_1g25`` was stopped once at the start of its detailed routing, when two routes and a sign-off run left 2 GB free on the machine. Its make was started again in the same source folder with the same variables, and it redid only the routing stage and those after it (the stages repeat exactly from their saved databases). @@BASE_OLD
+The bases of ``sse_core_1g25`` and ``sse_core_compact`` were each stopped once at the start of their detailed routing, when two routes and a sign-off run left 2 GB free on the machine. Each make was started again in the same source folder with the same variables, the variables that ``scripts/base.sh`` passes, and redid only the routing stage and those after it, from the saved databases of the stages before. ``make base BASE_COMMIT=6d6c8ff`` (release 3.0) and ``BASE_COMMIT=b0973f2`` (release 1.2) were not run again with the new target for lack of time. With the target of their time each gave its release build byte for byte (runs records "Release 3.0" and "Release 1.2"), and release 3.0's layout is now also the compact level's, which the base of 89b24c3 gave.
 
 Path class report
 -----------------
@@ -225,6 +227,15 @@ Views
 -----
 
 ``make views LEVEL=L`` and ``make -k view-checks LEVEL=L`` ran on the release clone for each level. For each, the LEF and GDS had no mismatch against the final database, the SPEF and SDC timed again gave sign-off's worst slacks in all eight mode and corner rows with gaps of 0.00 ps, and the Liberty models' 48 port arcs lay within 0.7 ps (``sse_core`` and ``sse_core_compact``) and 0.9 ps (``sse_core_1g25``) of the flat timing. The abstract LEF's pins, against the table of release 1.3's LEF, gave "290 pins compared, 0 differences" on every level, with the compact level's north pins compared by order, layer and shape. The views of the first-outline levels were written while the first sign-off runs were still in their folders, so their report copies are those of the first run, whose checks other than ``record`` equal the second's. The compact level's ``make views`` stopped at its last step, the copy of the sign-off reports, because that level's second sign-off run was being written at the time, and the copy was made by ``scripts/views/copy_reports.sh`` after the run.
+
+The same clone then ran ``signoff run --release`` for each level, each into a folder of its own, and ``signoff run --only drc --seed N`` on ``sse_core`` for N = 11, 12 and 13::
+
+    SIGNOFF PASS sse_core: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults          (--release)
+    SIGNOFF PASS sse_core_1g25: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults     (--release)
+    SIGNOFF PASS sse_core_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults  (--release)
+    PASS  drc          3 of 3 items passed   (seeds 11, 12 and 13, sse_core)
+
+Not run: the DRC seeds on the other two levels (the compact level's layout passed them as release 3.0), a full ``--record`` of the first-outline levels, whose rows other than the two renewed ones are release 1.3's and 2.0's and lie within the record check's band, and ``make base`` of 6d6c8ff and b0973f2 with the new target.
 
 Results by level
 ----------------

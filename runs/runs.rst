@@ -328,7 +328,7 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - Release 3.0
    * - Release 3.1, clean clone, ``sse_core`` (889 ps, first outline)
      - 89b24c3, signed off again as 4b80741
-     - sign-off, PASS (first run: record failed on release 1.3's rows)
+     - sign-off, PASS (first run: record failed on release 1.3's rows); ``--release`` PASS
      - +30.8
      - 0
      - +6.4 (FF)
@@ -338,7 +338,7 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - Release 3.1
    * - Release 3.1, clean clone, ``sse_core_1g25`` (800 ps, first outline)
      - 89b24c3, signed off again as 4b80741
-     - sign-off, PASS (first run: record failed on release 2.0's rows)
+     - sign-off, PASS (first run: record failed on release 2.0's rows); ``--release`` PASS
      - +19.9
      - 0
      - +7.0 (FF)
@@ -348,7 +348,7 @@ One line for each run of the flow that decided something. Slacks are at SS (setu
      - Release 3.1
    * - Release 3.1, clean clone, ``sse_core_compact``
      - 89b24c3, signed off again as 4b80741
-     - sign-off, PASS; layout equal to release 3.0's
+     - sign-off, PASS; ``--release`` PASS; layout equal to release 3.0's
      - +22.3
      - 0
      - +7.0 (FF)

@@ -10,7 +10,7 @@ The picture shows the routed block of the specification's grade in release 3.1 (
 
 ## Targets and results
 
-Release 3.1 was built from a clean clone of commit 89b24c3 with an empty build folder by one `make signoff` over the three levels (runs record "Release 3.1"). That run signed off every level but failed sign-off's `record` check on the two first-outline levels, whose rows in `runs/signoff.csv` were still release 1.3's and 2.0's. The rows were renewed from the build by `signoff run --record`, the clone was advanced to 4b80741, which changes no flow input, and `make signoff` rebuilt nothing and ended in "make signoff: PASS sse_core sse_core_1g25 sse_core_compact", each level with **SIGNOFF PASS** and 28 checks passed and every own check passing (the lock is not applicable outside the project's workspace, and `signoff lock` passes in it). Figures come from that build unless the last column names a project script. Timing figures that involve the SRAMs rest on their estimated slow and fast views. The compact level's layout equals release 3.0's byte for byte, so its figures are release 3.0's.
+Release 3.1 was built from a clean clone of commit 89b24c3 with an empty build folder by one `make signoff` over the three levels (runs record "Release 3.1"). That run signed off every level but failed sign-off's `record` check on the two first-outline levels, whose rows in `runs/signoff.csv` were still release 1.3's and 2.0's. The rows were renewed from the build by `signoff run --record`, the clone was advanced to 4b80741, which changes no flow input, and `make signoff` rebuilt nothing and ended in "make signoff: PASS sse_core sse_core_1g25 sse_core_compact", each level with **SIGNOFF PASS** and 28 checks passed and every own check passing (the lock is not applicable outside the project's workspace, and `signoff lock` passes in it). `signoff run --release` then passed on each level, and the DRC draws of seeds 11, 12 and 13 on `sse_core`. Figures come from that build unless the last column names a project script. Timing figures that involve the SRAMs rest on their estimated slow and fast views. The compact level's layout equals release 3.0's byte for byte, so its figures are release 3.0's.
 
 | Target | Specification or goal | `sse_core`, 889 ps | `sse_core_1g25`, 800 ps | `sse_core_compact`, 889 ps | Source |
 |---|---|---|---|---|---|
@@ -52,7 +52,7 @@ The worst paths of the 3.1 build at sign-off:
 
 The repository carries no tags, so each release is recorded here by its commit. From release 3.1 a release is rebuilt from a clean checkout of its commit with an empty `build/` folder by `make signoff`, which builds and signs off every level, then `make views` and `make view-checks` for each level (`LEVEL=...`). Releases up to 3.0 build the one level of their time from their own commits (the first outline up to release 2.0, the derivative in 3.0). From release 1.3 on, a checkout of 1.3 rebuilds release 1.2's base by `make base` and the ECO on it together.
 
-The routed database of one level, as the start of a metal-only ECO and of sign-off's `[frozen]` check, is rebuilt from any checkout by `make base BASE_COMMIT=COMMIT [LEVEL=LEVEL]`. It extracts the commit into `build/base-COMMIT-LEVEL/source/` and builds `build/base-COMMIT-LEVEL/LEVEL/10_final.odb`, `.def`, `.v` and `.gds` with the commit's own flow, and writes their hashes beside them. A commit with levels builds the level given or its own default, and one from before levels builds its only design (give `LEVEL=sse_core_1g25` for release 2.0's 7545d1a, so that the folder is named for its grade). @@BASE_SENTENCE For release 2.0 it gives the layout of the fourth 800 ps run, not the release build's, because that flow's mirroring pass broke ties in an order that followed the build's environment (runs record "Release 2.0", section "Reproducibility"), so no metal-only ECO can start from release 2.0's masks.
+The routed database of one level, as the start of a metal-only ECO and of sign-off's `[frozen]` check, is rebuilt from any checkout by `make base BASE_COMMIT=COMMIT [LEVEL=LEVEL]`. It extracts the commit into `build/base-COMMIT-LEVEL/source/` and builds `build/base-COMMIT-LEVEL/LEVEL/10_final.odb`, `.def`, `.v` and `.gds` with the commit's own flow, and writes their hashes beside them. A commit with levels builds the level given or its own default, and one from before levels builds its only design (give `LEVEL=sse_core_1g25` for release 2.0's 7545d1a, so that the folder is named for its grade). For release 3.1, `make base BASE_COMMIT=89b24c3 LEVEL=L` gave each level's release DEF, database and netlist byte for byte. Releases 1.2 (b0973f2) and 3.0 (6d6c8ff) gave theirs with the target of their time, and were not rebuilt with this one. For release 2.0 it gives the layout of the fourth 800 ps run, not the release build's, because that flow's mirroring pass broke ties in an order that followed the build's environment (runs record "Release 2.0", section "Reproducibility"), so no metal-only ECO can start from release 2.0's masks.
 
 | Version | Commit | Signed off by | What changed |
 |---|---|---|---|
@@ -62,7 +62,7 @@ The routed database of one level, as the start of a metal-only ECO and of sign-o
 | 1.3 | 14b019b | clean `make signoff` (SIGNOFF PASS, 29 checks, frozen and equivalence among them) and `signoff run --release` on that commit; runs record "Release 1.3" | `STATUS.saturated` (bit 4) by a metal-only ECO on the routed base of release 1.2: 36 spare cells (9 flip-flops) taken, 143 nets rerouted on M1 to M7, no cell added, removed, moved or resized. The RTL and testbench change is a patch in `eco/` on the frozen sources; limits, outline, pins and views' ports unchanged. Built as the base of b0973f2 (`make base`), the ECO stage and the synthesis of the patched RTL |
 | 2.0 | 7545d1a (built from fbb4b24) | clean `make signoff` (SIGNOFF PASS, 28 checks, every own check passing), `make views`, `make view-checks`, `signoff run --release`, `--record` and the DRC draws of seeds 11 to 13 on that clone; runs record "Release 2.0" | the 1.25 GHz grade (800 ps): the saturation flag folded into the RTL, the round stage restructured, the SRAM's slow and fast views estimated, the step registers at their pins, the shadow buffer at the east pins, hold repaired with the kit's delay cells and the ECO timing port inputs from sign-off's reference registers. Outline, pins, cycle timing and spare cells as in 1.3, which stays the 1.125 GHz grade and is built from its own commit |
 | 3.0 | 096fae4 (built from 6d6c8ff) | clean `make signoff` (SIGNOFF PASS, 28 checks, every own check passing), `make views`, `make view-checks`, `signoff run --release`, `--record` and the DRC draws of seeds 11 to 13 on that clone; runs record "Release 3.0" | the compact derivative at 889 ps: outline 159.3 x 199.53 um (31,785 um2, 18% less) sized from the die area goal, channels derived again, the shadow array two flops to a row, spare groups laid out from the outline (48), west and east pins at release 2.0's heights and north pins respaced in order; far registers of a long clock leaf share a buffer, the clock gates' delay chains trimmed to the mean, and no mirroring pass, whose ties made a build depend on its environment (a rebuild by `make base` now equals the release build). RTL, testbench, ports, modes and cycle timing of release 2.0 |
-| 3.1 | 4b80741 (built from 89b24c3) | clean `make signoff` over the three levels (SIGNOFF PASS, 28 checks each, every own check passing) once the first-outline rows of `runs/signoff.csv` were renewed, then `make views` and `make view-checks` for each level on that clone, and `make base` of each level; runs record "Release 3.1" | every grade from the main line with one flow library: `sse_core` (889 ps, first outline), `sse_core_1g25` (800 ps, first outline) and `sse_core_compact`, each with its own flow, constraints, design file, build folder and configuration; `make signoff` over every level, `make base` by commit and level. The two first-outline grades are new layouts on every layer (the later flow fixes now reach them), so there is no metal-only path from release 1.3's or 2.0's masks to them; release 1.3's base still rebuilds from its commit. The compact level's layout is release 3.0's, byte for byte. RTL, testbench and limits of release 3.0 |
+| 3.1 | 4b80741 (built from 89b24c3) | clean `make signoff` over the three levels (SIGNOFF PASS, 28 checks each, every own check passing) once the first-outline rows of `runs/signoff.csv` were renewed, then `make views`, `make view-checks` and `signoff run --release` (SIGNOFF PASS) for each level and the DRC draws of seeds 11 to 13 on `sse_core` on that clone, and `make base` of each level; runs record "Release 3.1" | every grade from the main line with one flow library: `sse_core` (889 ps, first outline), `sse_core_1g25` (800 ps, first outline) and `sse_core_compact`, each with its own flow, constraints, design file, build folder and configuration; `make signoff` over every level, `make base` by commit and level. The two first-outline grades are new layouts on every layer (the later flow fixes now reach them), so there is no metal-only path from release 1.3's or 2.0's masks to them; release 1.3's base still rebuilds from its commit. The compact level's layout is release 3.0's, byte for byte. RTL, testbench and limits of release 3.0 |
 
 ## Status
 
@@ -70,7 +70,7 @@ Release 3.1 passes sign-off on all three levels from one commit and meets every 
 
 Open items:
 - The placed stage balance of `sse_core_1g25` reads 99.1 ps against 80 ps (the routed block meets it at 70.6 ps). It stays in `signoff/pending`, and no attempt at the placed figure was made in this release.
-- Not run on release 3.1: @@RELEASE_NOT_RUN the DRC draws of seeds 11, 12 and 13, a full `signoff run --record` of the first-outline levels (only the rows that failed were renewed, by `--record --only routing` and `--only slack`, and their other rows are release 1.3's and 2.0's, within the record check's band), and `make base` of release 3.0's 6d6c8ff and release 1.2's b0973f2 with the new target (each gave its release build byte for byte with the target of its time).
+- Not run on release 3.1: the DRC draws of seeds 11, 12 and 13 on `sse_core_1g25` and `sse_core_compact` (they passed on `sse_core`, and on release 3.0's layout, which is the compact level's), a full `signoff run --record` of the first-outline levels (only the rows that failed were renewed, by `--record --only routing` and `--only slack`, and their other rows are release 1.3's and 2.0's, within the record check's band), and `make base` of release 3.0's 6d6c8ff and release 1.2's b0973f2 with the new target (each gave its release build byte for byte with the target of its time).
 - The SRAM views are estimates, and the lane clock-gate mutant survives sign-off's draw (the MAC lane unit bench catches it).
 - The clock skew over every clock pin stays at 99 to 115 ps. The trial that brings the gates' subtrees to the tree's mean did not narrow it (runs record "Release 3.1").
 
