@@ -385,7 +385,7 @@ The released layout is this build's (``10_final.def`` sha256 78ce029d..., ``sse_
 Reset
 -----
 
-Both resets may be driven asynchronously, because each is synchronized in its own domain, but each clock must run while its reset is low. ``rst_n`` must stay low for at least 8 ``pclk`` cycles (80 ns) and 64 ``clk`` cycles, and ``presetn`` for at least 4 ``pclk`` cycles (40 ns). No order between them is required. After ``rst_n`` rises, APB transfers that start within 2 ``pclk`` edges end with ``pslverr``, and those that start 4 ``pclk`` cycles later or more are served. The interface document gives the full behaviour.
+Both resets may be driven asynchronously, because each is synchronized in its own domain, but each clock must run while its reset is low. ``rst_n`` must stay low for at least 8 ``pclk`` cycles (80 ns) and 64 ``clk`` cycles, and ``presetn`` for at least 4 ``pclk`` cycles (40 ns). No order between them is required. Every APB transfer that starts while ``rst_n`` is low ends with ``pslverr``. With the APB slave out of its own reset, one that starts on the first or second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr``, one that starts on the third edge is served or ends with ``pslverr`` depending on the phase of the two clocks, and from the fourth edge on every transfer is served. The interface document gives the full behaviour.
 
 Release 3.1 figures
 -------------------
@@ -589,7 +589,7 @@ Open items
 
 The chip team should know of these, each of which is also in the runs record:
 
-- The SRAM views are typical only. Setup and hold of paths into and out of the SRAMs at SS and FF are estimates.
+- SRAM timing at SS and FF rests on slow and fast views estimated from the kit's typical view (section "Views"), so setup and hold of paths into and out of the SRAMs at those corners are estimates.
 - In release 1.3 the step interface's inputs carry 97 hold buffers, about six on each ``step_gate`` bit, because global routing reads their registers' clock about 10 ps later than it is routed. Setup on those inputs keeps at least 21 ps at SS.
 - In release 1.3 the nine flip-flops of the ECO are on no scan chain, and the 36 spare cells that it takes are tested only by functional patterns. Release 2.0 has the flag's flip-flops on the chains.
 - In release 2.0 the step inputs keep about 14 ps between setup at SS and hold at FF. The ECO keeps their hold at least 6.5 ps at FF and may spend their setup down to 0.5 ps for it; the release build kept +7.6 ps of setup and +6.8 ps of hold on them. A chip whose flat timing reads these inputs' setup more than that below the block's own views has no margin left there. Release 3.0 keeps +68.7 ps of setup and +19.8 ps of hold on them.

@@ -20,7 +20,7 @@ Ports
      - 1
      - 
      - west
-     - Core clock, 800 ps
+     - Core clock, period by grade (section "Clock and port budgets")
    * - ``rst_n``
      - in
      - 1
@@ -177,7 +177,7 @@ using ``x`` as it stands at the strobe. Entry ``e`` of the table matches when it
 Step interface
 --------------
 
-A step begins on the ``clk`` edge, called E0, that samples ``step_strobe`` high while ``CTRL.halt`` is 0, no step is running, and ``clk`` logic is out of reset. ``step_gate`` is sampled on the same edge. The core then reads the topology's coefficients, computes ``x'`` and writes it over ``x``, and sends ``x'`` as four beats on consecutive cycles:
+A step begins on the ``clk`` edge, called E0, that samples ``step_strobe`` high, when ``CTRL.halt`` is 0, no step is running and ``clk`` logic is out of reset after that edge. A halt that takes effect on that same edge therefore keeps the step from starting, and ``STATUS.idle`` is 0 from E0 up to E141 of every step. ``step_gate`` is sampled on the same edge. The core then reads the topology's coefficients, computes ``x'`` and writes it over ``x``, and sends ``x'`` as four beats on consecutive cycles:
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +231,12 @@ Beat 0 is driven from edge E137 and beat 3 from edge E140, so a receiver samples
    * - E141
      - ``STATUS.busy`` falls, and the last beat is sampled by the receiver
 
-A strobe sampled while the core is busy, that is on E1 to E140 of a running step, is ignored and counted in ``OVERRUN``. A strobe sampled while ``CTRL.halt`` is 1, or while ``clk`` logic is in reset, is ignored and not counted. This includes a strobe during a step that is finishing after a halt was written. Every cycle in which ``step_strobe`` is sampled high counts as one strobe.
+A strobe sampled while the core is busy, that is on E1 to E140 of a running step, is ignored and counted in ``OVERRUN`` on the next edge. A strobe sampled while ``CTRL.halt`` is 1, or while ``clk`` logic is in reset, is ignored and not counted. This includes a strobe during a step that is finishing after a halt was written. Every cycle in which ``step_strobe`` is sampled high counts as one strobe.
 
 Source stream
 -------------
 
-The slower models of the chip update the sources through a valid/ready stream. A beat is accepted on a ``clk`` edge that samples ``src_valid`` and ``src_ready`` both high. A beat carries two sources:
+The slower models of the chip update the sources through a valid/ready stream. A beat is accepted on a ``clk`` edge that samples ``src_valid`` and ``src_ready`` both high. The block takes only what the accepting edge samples, so a source may drop ``src_valid`` or change ``src_data`` before its beat is accepted. A beat carries two sources:
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ An accepted beat writes its pair into the shadow buffer at once. An accepted las
 APB register map
 ----------------
 
-The APB3 port has 32-bit data and byte addresses. Every transfer is passed to ``clk`` logic and back, so it takes several ``pclk`` cycles, during which ``pready`` is low. Registers and the table lie below 0x10000 and the SRAM window above it.
+The APB3 port has 32-bit data and byte addresses. Every transfer is passed to ``clk`` logic and back. A transfer starts with its setup phase, on the ``pclk`` edge that samples ``psel`` high and ``penable`` low. With both sides out of reset and both clocks at their rated periods, a transfer ends 5 or 6 ``pclk`` cycles after its setup edge, on the edge that samples ``pready`` high, back-to-back transfers included, and ``pready`` is low until then. The ``clk`` edge within the transfer on which the access acts is free, so a read that meets an update of its register (``STATUS``, ``STEPS``, ``OVERRUN``, ``TOPOLOGY``) returns the value before or after the update. Registers and the table lie below 0x10000 and the SRAM window above it.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ The APB3 port has 32-bit data and byte addresses. Every transfer is passed to ``
 
 ``STATUS.saturated`` tells the host that a step saturated a result. It is set when a rounding unit of either array loads a result whose rounded value lies outside the signed 24-bit range, so that 0x7FFFFF or 0x800000 was loaded in its place. Every result counts, the intermediate state ``xg`` and the history term ``h`` of stage 1 as well as ``x'``. Each lane loads its round register on E30, E54, E78 and E102 in stage 1 and on E118 and E134 in stage 2, and the flag is set on the edge after the load (E31 up to E135), so it is visible before the step's last beat is sampled on E141. A result that is exactly 0x7FFFFF or 0x800000 without saturation does not set it. The flag stays set until a write to ``STATUS`` with bit 4 at 1, or a ``clk`` reset, clears it. A write with bit 4 at 0 leaves it, and a write that clears ``miss`` alone leaves it too. When the clearing write meets a saturation on the same edge, the flag stays set. The flag changes no result, beat or step time.
 
-Accesses marked "halted" reach the table, the select register, the state, the active sources and the SRAMs, which a step reads. They are served only while ``STATUS.idle`` is 1. Any such access, read or write, while the core is running or still finishing a step ends with ``pslverr`` and changes nothing.
+Accesses marked "halted" reach the table, the select register, the state, the active sources and the SRAMs, which a step reads. They are served only while ``STATUS.idle`` is 1. Any such access, read or write, while the core is running or still finishing a step ends with ``pslverr`` and changes nothing but the SRAM staging: a refused SRAM access drops the staged half (section "SRAM window").
 
 Halt
 ~~~~
@@ -383,69 +383,53 @@ For example, M1[5][2] of topology 3 belongs to row group 1 and lane 1 of array A
 Clock and port budgets
 ----------------------
 
-``clk`` runs at 800 ps (1.25 GHz) in functional mode and ``pclk`` at 10 ns. Both run at 10 ns in scan shift. Each port's budget is the time that the chip takes outside the block, counted from the mean arrival of the block's clock at its registers, and it is the same absolute time as for the 1.125 GHz grade of release 1.3. The uncertainty is 27 ps for setup and 8 ps for hold, and at least 6 ps of hold is left at every port for the chip's flat timing.
+The three grades (specification, section "Grades") differ at the ports only in the period of ``clk`` in functional mode. ``pclk`` runs at 10 ns, and both clocks run at 10 ns in scan shift. Each port's budget is the time that the chip takes outside the block, counted from the mean arrival of the block's clock at its registers. It is the same absolute time in every grade, and the block has the rest of the period. The uncertainty is 27 ps for setup and 8 ps for hold, and at least 6 ps of hold is left at every port for the chip's flat timing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
+   * - Item
      - Outside the block (in and out)
-     - Inside the block
-   * - ``step_strobe``, ``step_gate``, ``step_state_*``
-     - ``clk``
+     - ``sse_core``, ``sse_core_compact``
+     - ``sse_core_1g25``
+   * - ``clk`` period
+     -
+     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - ``step_strobe``, ``step_gate``, ``step_state_*`` (``clk``), inside the block
      - 578 ps
+     - 311 ps
      - 222 ps
-   * - ``src_valid``, ``src_data``, ``src_ready``
-     - ``clk``
+   * - Step interface, pin to register at the inputs and clock to output at the outputs, after the setup uncertainty
+     -
+     - 889 - 578 - 27 = 284 ps
+     - 800 - 578 - 27 = 195 ps
+   * - ``src_valid``, ``src_data``, ``src_ready`` (``clk``), inside the block
      - 400 ps
+     - 489 ps
      - 400 ps
-   * - APB (``psel`` to ``pslverr``)
-     - ``pclk``
+   * - APB, ``psel`` to ``pslverr`` (``pclk``), inside the block
      - 4.0 ns
      - 6.0 ns
-   * - Every port in scan shift
-     - both, at 10 ns
+     - 6.0 ns
+   * - Every port in scan shift, inside the block
      - 4.0 ns
      - 6.0 ns
-
-``rst_n`` and ``presetn`` are asynchronous. Their paths into the synchronizers, and the handshake between the clocks, are bounded to one ``clk`` period (800 ps).
+     - 6.0 ns
+   * - Bound on the paths of ``rst_n`` and ``presetn`` into their synchronizers, and on the handshake between the clocks
+     -
+     - 889 ps
+     - 800 ps
 
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-The compact derivative (release 3.0) has the ports, pins, register map, cycle timing and behaviour of release 2.0. Only its clock and budgets differ: ``clk`` runs at 889 ps (1.125 GHz), as in release 1.3, and each port keeps the same time outside the block, so the block gets the rest of the longer period.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Outside the block (in and out)
-     - Inside the block
-   * - ``step_strobe``, ``step_gate``, ``step_state_*``
-     - ``clk``, 889 ps
-     - 578 ps
-     - 311 ps
-   * - ``src_valid``, ``src_data``, ``src_ready``
-     - ``clk``, 889 ps
-     - 400 ps
-     - 489 ps
-   * - APB (``psel`` to ``pslverr``)
-     - ``pclk``, 10 ns
-     - 4.0 ns
-     - 6.0 ns
-   * - Every port in scan shift
-     - both, at 10 ns
-     - 4.0 ns
-     - 6.0 ns
-
-The resets and the handshake between the clocks are bounded to 889 ps. Uncertainty and the 6 ps of hold left for the chip are those of release 2.0.
+The compact derivative (``sse_core_compact``) has the clock, budgets, ports, register map, cycle timing and behaviour of ``sse_core``. Only its outline and pin places differ, which the specification gives.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are asynchronous. Every register of the core lies in ``clk`` except the APB slave, which holds one transfer in ``pclk`` registers and passes it to ``clk`` logic by a four-phase request and acknowledge handshake through two-flop synchronizers. Each reset is synchronized in its own domain by two flip-flops and then acts synchronously, so each clock must run during its reset.
+``clk`` and ``pclk`` are asynchronous. Every register of the core lies in ``clk`` except the APB slave, which holds one transfer in ``pclk`` registers and passes it to ``clk`` logic by a four-phase request and acknowledge handshake through two-flop synchronizers. Each reset is synchronized in its own domain by two flip-flops and then acts synchronously, so each clock must run during its reset. Outside its reset, either clock may stop and restart; a transfer or step then waits for it.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +444,11 @@ Clocks and resets
      - 4 ``pclk`` cycles (40 ns)
      - The APB slave's ``pclk`` registers. Nothing in ``clk`` logic.
 
-The minimum length of ``rst_n`` lets the ``pclk`` side see the reset and withdraw its request before ``clk`` logic leaves reset. The minimum length of ``presetn`` lets the withdrawn request reach ``clk`` logic.
+The minimum length of ``rst_n`` lets the ``pclk`` side see the reset and withdraw its request before ``clk`` logic leaves reset. The minimum length of ``presetn`` lets the withdrawn request reach ``clk`` logic. A reset may fall again at any time after it rises, alone or overlapping the other, as long as each pulse meets its minimum length.
 
-While ``clk`` logic is in reset, strobes are ignored, ``step_state_valid`` and ``src_ready`` are low, and every APB transfer ends with ``pslverr`` once the APB slave has seen the reset (within 3 ``pclk`` cycles of ``rst_n`` falling). A transfer in flight when ``rst_n`` falls ends either normally, if ``clk`` logic had served it, or with ``pslverr``. Which one is free, and an SRAM write refused in this way may have been written. A transfer starts with its setup phase, the ``pclk`` edge that samples ``psel`` high and ``penable`` low. A transfer that starts on the first or second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr``, because the APB slave learns only through its synchronizer that ``clk`` logic has left reset. Transfers that start 4 ``pclk`` cycles or more after ``rst_n`` rises are served.
+While ``clk`` logic is in reset, strobes are ignored and ``step_state_valid`` and ``src_ready`` are low. The APB slave sees the reset within 3 ``pclk`` cycles of ``rst_n`` falling. Every transfer that starts while ``rst_n`` is low, including one that starts before the APB slave has seen the reset, ends with ``pslverr``, because ``clk`` logic is in reset before its request reaches it. A transfer in flight when ``rst_n`` falls ends either normally, if ``clk`` logic had served it, or with ``pslverr``. Which one is free, and an SRAM write refused in this way may have been written. With the APB slave out of its own reset, a transfer that starts on the first or second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr``, because the APB slave learns only through its synchronizer that ``clk`` logic has left reset. One that starts on the third edge is served or ends with ``pslverr``, depending on the phase of the two clocks, and from the fourth edge on every transfer is served.
 
-``presetn`` is synchronized by two flip-flops, so the APB slave is in reset from the second ``pclk`` edge after ``presetn`` falls until the second edge after it rises. During that time ``pready`` is low, so no transfer completes. A transfer in flight when ``presetn`` falls is abandoned, and ``clk`` logic may still serve it. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``pready`` low until the APB slave is out of reset and the previous handshake has ended, and is then served. ``presetn`` has no effect on steps, beats or the stream.
+``presetn`` is synchronized by two flip-flops, so the APB slave's registers are cleared on the third ``pclk`` edge after ``presetn`` falls and held in reset up to and including the second edge after it rises. A transfer in flight when ``presetn`` falls may still end with ``pready`` high as sampled on that third edge. From the third edge until the APB slave is out of reset ``pready`` is low, so no transfer completes, and a transfer still in flight is abandoned; ``clk`` logic may still serve it. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``pready`` low until the APB slave is out of reset and the previous handshake has ended, and is then served. ``presetn`` has no effect on steps, beats or the stream.
 
 Both resets together clear both sides. After both end, the first transfer waits as after ``presetn`` and then ends with ``pslverr`` if ``clk`` logic has not been seen out of reset.
 

@@ -152,7 +152,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - ``clk``
-     - 0.800 ns
+     - by grade (section "Grades")
      - 10 ns
      - Everything but the APB slave
    * - ``pclk``
@@ -166,7 +166,7 @@ The two clocks are asynchronous. The only crossings are the handshake (request, 
 Port budgets
 ~~~~~~~~~~~~
 
-The step interface comes from the chip's timing unit on the far side of the die, which takes 578 ps of the 800 ps period in each direction. The port budgets count from the mean clock arrival at the block's registers, so the clock tree's insertion delay is not charged to the ports as long as the port registers sit near the mean arrival. That leaves 800 - 578 - 27 = 195 ps for the pin-to-register path at the inputs, and for clock to output and the output buffer at the outputs. The step inputs are therefore registered next to their pins with nothing but a buffer between, the lookup starts from those registers, and the outputs come straight from registers next to their pins. The source stream has 400 ps outside the block and APB 4.0 ns.
+The step interface comes from the chip's timing unit on the far side of the die, which takes 578 ps of the period in each direction, the source stream takes 400 ps and APB 4.0 ns, in every grade. The port budgets count from the mean clock arrival at the block's registers, so the clock tree's insertion delay is not charged to the ports as long as the port registers sit near the mean arrival. The block's share of each port, by grade, and the bound on the crossings and reset inputs are given in the interface document (Interface of sse_core, section "Clock and port budgets"). At the step interface, what remains after the setup uncertainty is all that the pin-to-register path has at the inputs, and all that clock to output and the output buffer have at the outputs. The step inputs are therefore registered next to their pins with nothing but a buffer between, the lookup starts from those registers, and the outputs come straight from registers next to their pins.
 
 Size
 ----
@@ -335,7 +335,7 @@ The nine new flip-flops are spare flip-flops and stay out of the scan chains. Sc
 1.25 GHz grade (release 2.0)
 ----------------------------
 
-Release 2.0 is the same block with the core clock at 800 ps, so that a chip can take it in place of release 1.3, which stays the 1.125 GHz grade. The grade keeps the outline (194.4 x 199.53 um), the pins with their layers, shapes and order, the cycle timing of the step interface (first state beat on E137, busy for 140 edges, the rounding units loading on E30, 54, 78, 102, 118 and 134, 141 cycles a step), the register map with ``STATUS.saturated``, the spare cells and the scan chains. The budgets outside the block keep their absolute times, because the wires across the die do not get faster.
+Release 2.0 is the same block with the core clock at 800 ps, so that a chip can take it in place of release 1.3, which stays the 1.125 GHz grade. The grade keeps the outline (194.4 x 199.53 um), the pins with their layers, shapes and order, the cycle timing of the step interface (first state beat on E137, busy for 140 edges, the rounding units loading on E30, 54, 78, 102, 118 and 134, 141 cycles a step), the register map with ``STATUS.saturated``, the spare cells and the scan chains. The budgets outside the block keep their absolute times, because the wires across the die do not get faster, so the block's share shrinks with the period (section "Port budgets").
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +343,6 @@ Release 2.0 is the same block with the core clock at 800 ps, so that a chip can 
    * - Item
      - 1.125 GHz grade (release 1.3)
      - 1.25 GHz grade (release 2.0)
-   * - ``clk`` period at SS
-     - 889 ps
-     - 800 ps
-   * - Step interface, inside the block
-     - 311 ps
-     - 222 ps
-   * - Source stream, inside the block
-     - 489 ps
-     - 400 ps
-   * - APB on ``pclk`` (10 ns), inside the block
-     - 6.0 ns
-     - 6.0 ns
-   * - Crossings and reset inputs, bound
-     - 889 ps
-     - 800 ps
    * - MAC stage balance bar
      - 88.9 ps
      - 80.0 ps

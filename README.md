@@ -2,7 +2,7 @@
 
 `sse_core` is the switched-network state-space solver of a power-electronics hardware-in-the-loop chip. Each time the chip's timing unit strobes it, the core looks up the converter's topology from the gate word and the signs of chosen state currents, and advances a linear network of 16 states and 8 sources by one TR-BDF2 step with precomputed stage matrices. Eight four-stage multiply-accumulate lanes read their coefficients from four `fakeram7_2048x39` SRAMs, and the new state leaves the block as four 96-bit beats 141 cycles after the strobe. The block is a flat ASAP7 macro, loaded over APB3 and fed sources by a valid/ready stream.
 
-The specification's grade runs `clk` at 1.125 GHz (889 ps) on the first outline, 194.4 x 199.53 um at 53% utilization. Two more grades share its RTL, pins and cycle timing: 1.25 GHz (800 ps) on the same outline, and the compact derivative at 889 ps on 159.3 x 199.53 um. From release 3.1 the main line builds all three as the sign-off levels `sse_core`, `sse_core_1g25` and `sse_core_compact`, with one flow library.
+The specification's grade runs `clk` at 1.125 GHz (889 ps) on the first outline, 194.4 x 199.53 um at 53% utilization. Two more grades share its RTL and cycle timing: 1.25 GHz (800 ps) on the same outline and pins, and the compact derivative at 889 ps on 159.3 x 199.53 um. From release 3.1 the main line builds all three as the sign-off levels `sse_core`, `sse_core_1g25` and `sse_core_compact`, with one flow library.
 
 ![Routed layout of sse_core](doc/layout.png)
 
