@@ -259,7 +259,7 @@ An accepted beat writes its pair into the shadow buffer at once. An accepted las
 APB register map
 ----------------
 
-The APB3 port has 32-bit data and byte addresses. Every transfer is passed to ``clk`` logic and back. A transfer starts with its setup phase, on the ``pclk`` edge that samples ``psel`` high and ``penable`` low. With both sides out of reset and both clocks at their rated periods, a transfer ends 5 or 6 ``pclk`` cycles after its setup edge, on the edge that samples ``pready`` high, back-to-back transfers included, and ``pready`` is low until then. The ``clk`` edge within the transfer on which the access acts is free, so a read that meets an update of its register (``STATUS``, ``STEPS``, ``OVERRUN``, ``TOPOLOGY``) returns the value before or after the update. Registers and the table lie below 0x10000 and the SRAM window above it.
+The APB3 port has 32-bit data and byte addresses. The APB slave passes a transfer to ``clk`` logic and back, unless it refuses the transfer itself because it sees ``clk`` logic in reset (section "Clocks and resets"). A transfer starts with its setup phase, on the ``pclk`` edge that samples ``psel`` high and ``penable`` low. With both sides out of reset and both clocks at their rated periods, a transfer that the APB slave passes to ``clk`` logic ends 5 or 6 ``pclk`` cycles after its setup edge, on the edge that samples ``pready`` high, back-to-back transfers included, and one that the APB slave refuses itself after ``rst_n`` rises (section "Clocks and resets") ends 2 cycles after it. ``pready`` is low until a transfer ends. The ``clk`` edge within the transfer on which the access acts is free, so a read that meets an update of its register (``STATUS``, ``STEPS``, ``OVERRUN``, ``TOPOLOGY``) returns the value before or after the update. Registers and the table lie below 0x10000 and the SRAM window above it.
 
 .. list-table::
    :header-rows: 1
